@@ -7,7 +7,7 @@ SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 
 include tools/tools.mk
 
-.PHONY: all check synth floorplan place equivalence equivalence-synth equivalence-place early check-floorplan bench clean FORCE
+.PHONY: all check synth floorplan place equivalence equivalence-synth equivalence-place early check-floorplan check-floorplan-cases bench clean FORCE
 .DELETE_ON_ERROR:
 
 all: place equivalence
@@ -94,6 +94,19 @@ early: $(PLACE_DEF)
 
 check-floorplan: $(PLACE_DEF)
 	python3 scripts/check_floorplan.py $(PLACE_DEF)
+
+# Each bad case must fail the check exactly where its first line expects.
+check-floorplan-cases:
+	@for case in tests/cases/floorplan/*.def; do \
+	  expected=$$(sed -n '1s/^# EXPECT FAIL //p' $$case); \
+	  test -n "$$expected" || { echo "FAIL $$case names no expected failure"; exit 1; }; \
+	  python3 scripts/check_floorplan.py $$case > $(BUILD)/floorplan_case.log; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL $$expected:" $(BUILD)/floorplan_case.log; then \
+	    echo "PASS $$case fails on $$expected"; \
+	  else \
+	    echo "FAIL $$case: exit $$status, no 'FAIL $$expected' line"; exit 1; \
+	  fi; \
+	done
 
 bench:
 	$(SIGNOFF) $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench

@@ -551,7 +551,10 @@ Core size
 
    The routed design of run F1 has a utilization of 55.89% on the outline
    sized from synthesis, so the outline fixed at RTL freeze differs from it by
-   1.44 um in width.
+   1.44 um in width. From RTL freeze on, the floorplan takes this core and die
+   as settings and no longer derives them from the netlist. A later netlist
+   change therefore shows as a change of utilization, and the floorplan check
+   holds every placed design to exactly this die and core.
 
    At the planning size the bank and its two channels are 1,119 um high and
    the grid row 191 um, which leaves 263 um for the north-west region and the

@@ -41,9 +41,13 @@ set site_name CoreSite
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # FLOORPLAN
-set utilization 0.56
-set synthesis_area_growth 1.3         ;# scan, tree and repair cells still to come
+# The outline is fixed at RTL freeze (specification, Sizes and margins): the
+# routed standard-cell area of the first full pass plus the macro area, at 56%
+# and 1.6:1. A later netlist changes the utilization, never the outline.
+set utilization 0.56                  ;# target that sized the outline
 set aspect_ratio 1.6                  ;# width over height
+set core_width 2736.00                ;# 5,700 sites of 0.48 um
+set core_height 1712.34               ;# 453 rows of 3.78 um
 set core_margin_x 10.08               ;# 21 sites
 set core_margin_y 11.34               ;# 3 rows
 set spine_width 80.0

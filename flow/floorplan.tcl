@@ -6,6 +6,8 @@ proc on_grid {value step origin} {
 }
 
 # CORE SIZE
+# The core is the stated outline. The utilization that this netlist gives at
+# placement is printed so that growth shows against the 56% target.
 set block [ord::get_db_block]
 set macro_area 0.0
 set cell_area 0.0
@@ -18,7 +20,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($macro_area + $synthesis_area_growth * $cell_area) / $utilization}]
 
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite $site_name] ne "NULL"} {
@@ -27,10 +28,15 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site getWidth] / 1000.0}]
 set row_height [expr {[$site getHeight] / 1000.0}]
-set core_width [format %.3f [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]]
-set core_height [format %.3f [expr {ceil($core_area / $core_width / $row_height) * $row_height}]]
-puts [format "FLOORPLAN macros %.0f um2, cells %.0f um2, core %.2f x %.2f um" \
-  $macro_area $cell_area $core_width $core_height]
+foreach {name step} [list core_width $site_width core_height $row_height] {
+  set count [expr {[set $name] / $step}]
+  if {abs($count - round($count)) > 1e-6} {
+    error "$name [set $name] um is not a whole number of $step um steps"
+  }
+}
+puts [format "FLOORPLAN macros %.0f um2, synthesized cells %.0f um2, core %.2f x %.2f um (fixed), %.1f%% before scan, tree and repair" \
+  $macro_area $cell_area $core_width $core_height \
+  [expr {100.0 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]
 
 set core_west $core_margin_x
 set core_south $core_margin_y

@@ -30,6 +30,7 @@ TRACKER_MASTER = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 NOT_PLACED_CELLS = ("sg13g2_fill", "sg13g2_decap")
 SLOT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4"]
+SITE = (0.48, 3.78)             # CoreSite width and row height
 UNIT_TOLERANCE = 20.0           # legalization after the regions are lifted moves edge cells a few rows
 
 
@@ -114,13 +115,16 @@ def read_def(path):
         nets[name] = members
         net_layers.update(re.findall(r"(?:ROUTED|NEW) (\S+)", block))
 
+    rows = [(int(x) / units, int(y) / units, int(nx), int(ny), int(sx) / units, int(sy) / units)
+            for x, y, nx, ny, sx, sy in re.findall(
+        r"^ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", text, re.M)]
     supply_layers = set(re.findall(r"(?:ROUTED|NEW) (\S+)", section("SPECIALNETS")))
     blockages = re.findall(r"- PLACEMENT \+ COMPONENT (\S+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
                            section("BLOCKAGES"))
     wiring_blockages = [(layer, *(int(v) / units for v in box)) for layer, *box in re.findall(
         r"- LAYER (\S+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section("BLOCKAGES"))]
     return {"units": units, "die": die, "components": components, "unplaced": unplaced,
-            "pins": pins, "nets": nets, "net_layers": net_layers,
+            "pins": pins, "nets": nets, "net_layers": net_layers, "rows": rows,
             "supply_layers": supply_layers, "blockages": blockages,
             "wiring_blockages": wiring_blockages}
 
@@ -262,9 +266,28 @@ def main():
     chain_map = {int(chain_setting[i]): chain_setting[i + 1] for i in range(0, len(chain_setting), 2)}
     report.check("setting scan chains", chain_map == CHAINS, str(chain_map))
 
-    # CORE AND UTILIZATION
+    # FIXED OUTLINE
+    # The die and the core are the stated settings exactly; the core is the
+    # extent of the placement rows.
     margin_x = float(config["core_margin_x"])
     margin_y = float(config["core_margin_y"])
+    fixed_core = [margin_x, margin_y, margin_x + float(config["core_width"]), margin_y + float(config["core_height"])]
+    fixed_die = [0.0, 0.0, fixed_core[2] + margin_x, fixed_core[3] + margin_y]
+    report.check("outline die", all(abs(a - b) < 1e-3 for a, b in zip(die, fixed_die)),
+                 f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um at ({die[0]:.2f}, {die[1]:.2f}), "
+                 f"fixed {fixed_die[2]:.2f} x {fixed_die[3]:.2f} um at (0, 0)")
+    rows = layout["rows"]
+    if rows:
+        row_core = [min(r[0] for r in rows), min(r[1] for r in rows),
+                    max(r[0] + (r[2] - 1) * r[4] + SITE[0] for r in rows),
+                    max(r[1] + (r[3] - 1) * r[5] for r in rows) + SITE[1]]
+        report.check("outline core", all(abs(a - b) < 1e-3 for a, b in zip(row_core, fixed_core)),
+                     f"rows span ({row_core[0]:.2f}, {row_core[1]:.2f}) ({row_core[2]:.2f}, {row_core[3]:.2f}), "
+                     f"fixed ({fixed_core[0]:.2f}, {fixed_core[1]:.2f}) ({fixed_core[2]:.2f}, {fixed_core[3]:.2f})")
+    else:
+        report.check("outline core", False, "the layout has no placement rows")
+
+    # CORE AND UTILIZATION
     core = [die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y]
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     aspect = core_width / core_height

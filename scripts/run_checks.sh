@@ -31,6 +31,7 @@ step place 1200 make place
 step equivalence 900 make equivalence
 step early 900 make early
 step check-floorplan 300 make check-floorplan
+step check-floorplan-cases 300 make check-floorplan-cases
 
 printf '%s\n' "${results[@]}"
 echo "$passed passed, $failed failed"

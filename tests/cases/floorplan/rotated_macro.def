@@ -1,3 +1,4 @@
+# EXPECT FAIL macro orientation
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
