@@ -37,6 +37,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--work", required=True, help="folder of the job, emptied first")
+    parser.add_argument("--reference", help="netlist to compare with, in place of the RTL")
     parser.add_argument("--hints", help="stages folder of the synthesis run")
     parser.add_argument("--scan", action="store_true", help="the netlist has stitched scan chains")
     parser.add_argument("--wall", type=int, default=1800, help="seconds the proof may take")
@@ -55,6 +56,13 @@ def main():
     os.makedirs(inputs)
 
     # REFERENCE
+    if args.reference:
+        with open(args.reference) as handle:
+            golden = handle.read()
+        if args.scan:
+            golden = drop_output_port(golden, "scan_out")
+        with open(os.path.join(inputs, "reference.v"), "w") as handle:
+            handle.write(golden)
     reference = [
         "gatesyn", "ref", "--top", top,
         "-o", os.path.join(inputs, "reference.v"),
@@ -66,7 +74,7 @@ def main():
         reference += ["--remove-port", "scan_out"]
     reference += design["files"]
     with open(os.path.join(work, "reference.log"), "w") as log:
-        if subprocess.run(reference, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+        if not args.reference and subprocess.run(reference, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
             sys.exit(f"equivalence: the reference was not written, see {work}/reference.log")
 
     # CANDIDATE
@@ -81,10 +89,11 @@ def main():
 
     # JOB
     clocks = [clock["port"] for clock in design["clocks"]]
+    boxes = [] if args.reference else ["'in/reference.v.boxes'"]
     job = [
         "input_paths:",
-        "  - ['in/reference.v', 'in/reference.v.boxes']",
-        "  - ['in/netlist.v', 'in/reference.v.boxes']",
+        "  - [" + ", ".join(["'in/reference.v'"] + boxes) + "]",
+        "  - [" + ", ".join(["'in/netlist.v'"] + boxes) + "]",
         f"verilog_design1_top: '{top}'",
         f"verilog_design2_top: '{top}'",
         "liberty_files: [" + ", ".join(f"'{library}'" for library in liberty) + "]",
