@@ -22,7 +22,8 @@ CHAINS = {0: "core_clk", 1: "core_clk", 2: "core_clk", 3: "core_clk",
           4: "core_clk", 5: "core_clk", 6: "axi_clk", 7: "smp_clk"}
 WEST_PORTS = ["smp_*", "axil_*", "irq", "core_clk", "axi_clk", "smp_clk",
               "*_rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*"]
-EAST_PORTS = ["pred_*"]
+PREDICTION_PORTS = ["pred_*"]
+NORTH_PIN_TRACK = 0.48          # Metal2 tracks from x = 0
 
 BUFFER_MASTER = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 METRIC_MASTER = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -69,7 +70,7 @@ def read_lef(paths):
 
 
 # DEF
-def read_def(path):
+def read_def(path, keep_wiring=False):
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / units for v in re.search(
@@ -98,6 +99,7 @@ def read_def(path):
         place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", block)
         direction = re.search(r"\+ DIRECTION (\w+)", block)
         use = re.search(r"\+ USE (\w+)", block)
+        status = re.search(r"\+ (PLACED|FIXED|COVER) \( -?\d+ -?\d+ \) (\w+)", block)
         pins[name] = {
             "layer": layer.group(1) if layer else None,
             "layers": set(re.findall(r"\+ LAYER (\S+)", block)),
@@ -105,14 +107,22 @@ def read_def(path):
             "y": int(place.group(2)) / units if place else None,
             "direction": direction.group(1) if direction else None,
             "use": use.group(1) if use else "SIGNAL",
+            "status": status.group(1) if status else None,
+            "orient": status.group(2) if status else None,
+            "shapes": sorted((layer, *(int(v) for v in box)) for layer, *box in re.findall(
+                r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block)),
+            "text": " ".join(block.split()),
         }
 
     nets = {}
+    net_blocks = {}
     net_layers = set()
     for block in re.split(r"\n\s*- ", "\n" + section("NETS"))[1:]:
         name = block.split()[0]
         members = re.findall(r"\( (\S+) (\S+) \)", block.split("+")[0])
         nets[name] = members
+        if keep_wiring:
+            net_blocks[name] = block
         net_layers.update(re.findall(r"(?:ROUTED|NEW) (\S+)", block))
 
     rows = [(int(x) / units, int(y) / units, int(nx), int(ny), int(sx) / units, int(sy) / units)
@@ -124,7 +134,7 @@ def read_def(path):
     wiring_blockages = [(layer, *(int(v) / units for v in box)) for layer, *box in re.findall(
         r"- LAYER (\S+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section("BLOCKAGES"))]
     return {"units": units, "die": die, "components": components, "unplaced": unplaced,
-            "pins": pins, "nets": nets, "net_layers": net_layers, "rows": rows,
+            "pins": pins, "nets": nets, "net_blocks": net_blocks, "net_layers": net_layers, "rows": rows,
             "supply_layers": supply_layers, "blockages": blockages,
             "wiring_blockages": wiring_blockages}
 
@@ -240,6 +250,8 @@ def main():
     parser.add_argument("layout")
     parser.add_argument("--config", default=os.path.join(os.path.dirname(__file__), "..", "flow", "config.tcl"))
     parser.add_argument("--lef", nargs="*")
+    parser.add_argument("--prediction-edge", choices=("east", "north"), default="east",
+                        help="edge of the prediction ports: east in the base, north in revision B")
     args = parser.parse_args()
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     lefs = args.lef or ([os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
@@ -461,14 +473,31 @@ def main():
         if p["x"] is None:
             continue
         side = "west" if any(wildcard(w, name) for w in WEST_PORTS) else \
-            "east" if any(wildcard(e, name) for e in EAST_PORTS) else None
+            args.prediction_edge if any(wildcard(e, name) for e in PREDICTION_PORTS) else None
         if side is None or edge(p) != side:
             wrong.append(f"{name}@{edge(p)}")
     report.check("pin sides", not wrong, f"{len(signal_pins)} ports, wrong side: {wrong[:8]}")
-    prediction = [p for n, p in signal_pins.items() if n.startswith("pred_") and p["y"] is not None]
-    far = [p for p in prediction if die[3] - p["y"] > PREDICTION_REACH]
-    report.check("prediction pins north end", prediction and not far,
-                 f"{len(prediction)} pins, {len(far)} farther than {PREDICTION_REACH:.0f} um from the north edge")
+    prediction = {n: p for n, p in signal_pins.items() if n.startswith("pred_") and p["y"] is not None}
+    if args.prediction_edge == "east":
+        far = [n for n, p in prediction.items() if die[3] - p["y"] > PREDICTION_REACH]
+        report.check("prediction pins north end", prediction and not far,
+                     f"{len(prediction)} pins, {len(far)} farther than {PREDICTION_REACH:.0f} um from the north edge")
+    else:
+        # Revision B: above the prediction stage, east of the grid-metric row,
+        # on the north-south pin layer at a multiple of its track pitch.
+        stretch = (core[2] - float(config["prediction_corner"]), core[2])
+        metric_east = max((c["box"][2] for c in macros.values() if c["master"] == METRIC_MASTER), default=core[2])
+        outside = [n for n, p in prediction.items()
+                   if not (max(stretch[0], metric_east) <= p["x"] <= stretch[1])]
+        off_track = [n for n, p in prediction.items()
+                     if p["layer"] != config["pin_layer_north_south"]
+                     or abs(p["x"] / NORTH_PIN_TRACK - round(p["x"] / NORTH_PIN_TRACK)) > 1e-6]
+        report.check("prediction pins above the prediction stage", len(prediction) == 66 and not outside,
+                     f"{len(prediction)} pins, {len(outside)} outside x {max(stretch[0], metric_east):.2f} to "
+                     f"{stretch[1]:.2f} um {outside[:4]}")
+        report.check("prediction pins on track", not off_track,
+                     f"{len(off_track)} pins off {config['pin_layer_north_south']} or off its "
+                     f"{NORTH_PIN_TRACK} um tracks {off_track[:4]}")
     high = [n for n, p in signal_pins.items() if p["layers"] - set(LAYER_ORDER[:LAYER_ORDER.index(TOP_SIGNAL_LAYER) + 1])]
     report.check("pin layers", not high, f"signal pins above {TOP_SIGNAL_LAYER}: {high[:5]}")
     supply = {n: p for n, p in pins.items() if p["use"] in ("POWER", "GROUND")}

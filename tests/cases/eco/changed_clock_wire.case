@@ -1,0 +1,2 @@
+# EXPECT FAIL clock wires
+wire clock_net 1

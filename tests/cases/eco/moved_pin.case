@@ -1,0 +1,2 @@
+# EXPECT FAIL pins
+move pin axil_awvalid 0 2520
