@@ -120,3 +120,4 @@ clean:
 	rm -rf $(BUILD)
 include flow/backend.mk
 include flow/checks.mk
+include eco/eco.mk
