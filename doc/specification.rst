@@ -667,6 +667,35 @@ Clock insertion
    corner, with placement-estimated wires, and a mean difference of 0.030 ns
    to ``axi_clk``.
 
+Revision B
+----------
+
+Revision B moves ``pred_valid``, ``pred_data[63:0]`` and ``pred_ready`` to the
+north edge and raises their budgets to 4.35 ns. It is made as an ECO on the
+base's final database, so the base RTL, constraints and flow stay as they
+are and make still rebuilds the base bit for bit. The revision's constraints
+are the base's with a patch that changes those two budgets and nothing else.
+
+* Pins: Metal2, on its 0.48 um tracks, at a 2.40 um pitch (five tracks), from
+  x = 2,543.04 um to 2,699.04 um. This centres the group over the prediction
+  stage, the 250 um corner region east of the grid-metric row, and keeps it
+  47 um from the north-east corner of the core. The order along the edge, from
+  west to east, is the base's order along the east edge from south to north.
+* Port buffers: each of the 66 ports keeps its own buffer, which moves into
+  the top row below its pin. Every other cell is locked while the buffers are
+  legalized, and fill is laid again around them. No cell is added, resized or
+  removed, so the netlist is the base's.
+* Wires: the 132 nets on the moved buffers lose their wires. The base's other
+  wires are held as fixed special wiring while the router lays the opened
+  nets, and the new wiring is then spliced into the database. A held net that
+  blocks a new wire is released and routed again with them. Clock nets are
+  never released, so the clock tree keeps its cells, places and wires.
+
+The output stage lies in the corner region below the new pins, so the port
+paths gain little wire. ``pred_ready`` loses 0.85 ns of budget on a path with
+0.95 ns of slack in the base, so the revision needs no repair as long as its
+wire stays short.
+
 Sign-off
 --------
 

@@ -148,10 +148,10 @@ def splice(args):
         if not routing_of(routed[name])[1] and len(re.findall(r"\( \S+ \S+ \)", routing_of(entry)[0])) > 1:
             raise ValueError(f"net {name} is still unrouted")
         merged.append(routed[name])
-        filled += 1
+        filled += 1 if routing_of(routed[name])[1] else 0
     with open(args.out, "w") as out:
         out.write(head + f"NETS {len(merged)} ;\n" + "".join(merged) + "END NETS\n" + tail)
-    print(f"SPLICE {filled} nets take their new wiring, {len(merged) - filled} keep the base's")
+    print(f"SPLICE {filled} nets take their new wiring, {len(merged) - filled} keep the base's or have none")
 
 
 def release(args):

@@ -1,4 +1,4 @@
-.PHONY: scan-shift reset-state routed-area signoff
+.PHONY: scan-shift reset-state routed-area clock-offset port-paths signoff
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_TIMEOUT := 900
@@ -45,13 +45,39 @@ reset-state:
 routed-area: $(FINAL_DEF)
 	python3 scripts/routed_area.py $(FINAL_DEF)
 
+# CLOCK OFFSET
+# Slack between core_clk and axi_clk at each corner on the sign-off's own
+# extracted parasitics, and the offset of axi_clk at the pins that it allows.
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+clock_offset = DB=final.odb CORNER=$(3) SPEF=$(2)/parasitics/$(SIGNOFF_CORNER_$(3)).spef BUILD_DIR=$(1) \
+  $(call layout,scripts/clock_offset.tcl,$(1)/clock_offset_$(3).log) && grep '^OFFSET' $(1)/clock_offset_$(3).log
+
+clock-offset: $(FINAL_GDS)
+	$(foreach corner,$(CORNERS),$(call clock_offset,$(LAYOUT_DIR),$(SIGNOFF_OUT),$(corner)) &&) true
+
+# PORT PATHS
+# The worst path of each port interface at the slow (setup) and fast (hold)
+# corners, on the sign-off's parasitics, under the base's budgets and under
+# revision B's. These are reports, and fail only when they cannot be made.
+port_paths = DB=final.odb CORNER=$(3) SPEF=$(2)/parasitics/$(SIGNOFF_CORNER_$(3)).spef SDC=$(4) BUDGETS=$(5) BUILD_DIR=$(1) \
+  $(call layout,scripts/port_paths.tcl,$(1)/port_paths_$(5)_$(3).log) && grep '^PORT' $(1)/port_paths_$(5)_$(3).log
+
+port-paths: $(FINAL_GDS) $(ECO_SDC)
+	$(foreach corner,slow fast,$(call port_paths,$(LAYOUT_DIR),$(SIGNOFF_OUT),$(corner),constraints/func.sdc,base) && \
+	  $(call port_paths,$(LAYOUT_DIR),$(SIGNOFF_OUT),$(corner),$(ECO_SDC),revision_b) &&) true
+
 # SIGN-OFF
 # The sign-off runs only on a work tree equal to its last commit and builds
-# every stage again, so that nothing from an earlier run or an uncommitted
-# edit reaches the verdicts. Only SIGNOFF PASS passes the sign-off step,
-# because OPEN still has misses on the pending list.
+# every stage again, the base and then revision B, so that nothing from an
+# earlier run or an uncommitted edit reaches the verdicts. The two
+# configurations are signed off side by side. Only SIGNOFF PASS passes a
+# sign-off step, because OPEN still has misses on the pending list.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_OUT := $(BUILD)/signoff/full
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
+SIGNOFF_JOBS := 7
 VERDICTS := $(CHECKS_DIR)/verdicts.txt
 
 # Named apart from MAKE so that make -n lists the steps instead of running them.
@@ -60,7 +86,7 @@ STEP_MAKE = $(MAKE) --no-print-directory
 signoff:
 	@git diff --quiet HEAD && test -z "$$(git status --porcelain)" || \
 	  { git status --short; echo "FAIL the work tree differs from commit $$(git rev-parse --short HEAD)"; exit 1; }
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIVALENCE_DIR) $(STAMPS) $(CHECKS_DIR)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIVALENCE_DIR) $(ECO_DIR) $(STAMPS) $(CHECKS_DIR)
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	step() { \
@@ -68,19 +94,43 @@ signoff:
 	  if "$$@"; then verdict=PASS; else verdict=FAIL; status=1; fi; \
 	  echo "$$verdict $$name ($$(($$(date +%s) - start)) s)" >> $(VERDICTS); \
 	}; \
+	verdict_of() { \
+	  line=$$(grep '^SIGNOFF ' $$2 | tail -n 1); \
+	  case "$$line" in "SIGNOFF PASS"*) echo "PASS $$1, $$line" ;; *) echo "FAIL $$1, $${line:-no verdict}" ;; esac; \
+	}; \
 	step build $(STEP_MAKE) finish; \
+	if [ $$status -eq 0 ]; then step eco-build $(STEP_MAKE) eco; fi; \
 	if [ $$status -eq 0 ]; then \
-	  echo "=== sign-off"; start=$$(date +%s); \
-	  signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS_DIR)/signoff.log; \
-	  verdict=$$(grep '^SIGNOFF ' $(CHECKS_DIR)/signoff.log | tail -n 1); \
-	  case "$$verdict" in "SIGNOFF PASS"*) verdict="PASS sign-off, $$verdict" ;; *) status=1; verdict="FAIL sign-off, $${verdict:-no verdict}" ;; esac; \
-	  echo "$$verdict ($$(($$(date +%s) - start)) s)" >> $(VERDICTS); \
+	  echo "=== sign-off of the base and of revision B"; start=$$(date +%s); \
+	  signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(CHECKS_DIR)/signoff.log 2>&1 & \
+	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > $(CHECKS_DIR)/signoff_eco.log 2>&1 & \
+	  wait; \
+	  for log in signoff.log signoff_eco.log; do echo "--- $$log"; grep -E '^(PASS|FAIL|N/A|SIGNOFF) ' $(CHECKS_DIR)/$$log; done; \
+	  for pair in "sign-off signoff.log" "sign-off-eco signoff_eco.log"; do \
+	    set -- $$pair; line=$$(verdict_of $$1 $(CHECKS_DIR)/$$2); \
+	    case "$$line" in PASS*) ;; *) status=1 ;; esac; \
+	    echo "$$line ($$(($$(date +%s) - start)) s)" >> $(VERDICTS); \
+	  done; \
 	  step clock-report $(STEP_MAKE) clock-report-final; \
+	  step clock-offset $(STEP_MAKE) clock-offset; \
+	  step port-paths $(STEP_MAKE) port-paths; \
 	  step scan-shift $(STEP_MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST); \
 	  step floorplan $(STEP_MAKE) check-floorplan; \
+	  step floorplan-cases $(STEP_MAKE) check-floorplan-cases; \
 	  step routed-area $(STEP_MAKE) routed-area; \
+	  step eco-clock-report $(STEP_MAKE) eco-clock-report; \
+	  step eco-clock-offset $(STEP_MAKE) eco-clock-offset; \
+	  step eco-port-paths $(STEP_MAKE) eco-port-paths; \
+	  step eco-scan-shift $(STEP_MAKE) eco-scan-shift; \
+	  step eco-floorplan $(STEP_MAKE) eco-floorplan; \
+	  step eco-routed-area $(STEP_MAKE) eco-routed-area; \
+	  step eco-measure $(STEP_MAKE) check-eco; \
+	  step eco-measure-cases $(STEP_MAKE) check-eco-cases; \
+	  step eco-equivalence $(STEP_MAKE) eco-equivalence; \
 	else \
-	  for name in sign-off clock-report scan-shift floorplan routed-area; do echo "FAIL $$name (not run: no final database)" >> $(VERDICTS); done; \
+	  for name in sign-off sign-off-eco clock-report clock-offset scan-shift floorplan floorplan-cases routed-area \
+	    eco-clock-report eco-clock-offset eco-scan-shift eco-floorplan eco-routed-area eco-measure eco-measure-cases \
+	    eco-equivalence; do echo "FAIL $$name (not run: no final database)" >> $(VERDICTS); done; \
 	fi; \
 	step reset-state $(STEP_MAKE) reset-state; \
 	echo "=== VERDICTS, commit $$(git rev-parse --short HEAD)"; \
