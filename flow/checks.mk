@@ -1,4 +1,4 @@
-.PHONY: scan-shift reset-state routed-area clock-offset port-paths signoff
+.PHONY: scan-shift reset-state routed-area clock-offset port-paths signoff release
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_TIMEOUT := 900
@@ -136,3 +136,21 @@ signoff:
 	echo "=== VERDICTS, commit $$(git rev-parse --short HEAD)"; \
 	cat $(VERDICTS); \
 	exit $$status
+
+# RELEASE
+# The release bars of the sign-off on both databases, built from the
+# committed files (stages whose inputs are unchanged are not built again).
+RELEASE_OUT := $(BUILD)/signoff/release
+
+release:
+	@git diff --quiet HEAD && test -z "$$(git status --porcelain)" || \
+	  { git status --short; echo "FAIL the work tree differs from commit $$(git rev-parse --short HEAD)"; exit 1; }
+	$(STEP_MAKE) finish eco
+	@mkdir -p $(CHECKS_DIR)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/base > $(CHECKS_DIR)/release.log 2>&1 & \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/eco > $(CHECKS_DIR)/release_eco.log 2>&1 & \
+	wait
+	@status=0; for log in release.log release_eco.log; do \
+	  echo "--- $$log, commit $$(git rev-parse --short HEAD)"; grep -E '^(PASS|FAIL|N/A|SIGNOFF) ' $(CHECKS_DIR)/$$log; \
+	  grep -q '^SIGNOFF PASS' $(CHECKS_DIR)/$$log || status=1; \
+	done; exit $$status
