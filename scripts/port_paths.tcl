@@ -2,6 +2,11 @@ set input_db $::env(DB)
 source [file dirname [file dirname [file normalize [info script]]]]/flow/corner.tcl
 read_spef $::env(SPEF)
 
+# The budgets count from the register nearest the mean clock arrival, which
+# the constraints pick when they are read. They are read again once the
+# wires are loaded, so that the pick is that of the extracted design.
+read_sdc $sdc_file
+
 # INTERFACES
 set interfaces [list \
   "sample stream in" [get_ports smp_t*] {} \
