@@ -13,7 +13,15 @@ if {[info exists ::env(WIDTH)]} {
 }
 set image $::env(IMAGE)
 set drawn [file dirname [file normalize $::env(DEF)]]/layout_full.png
-save_image -width $width \
+# A session without a window has no view to frame, so the area is given: the
+# die with a margin that shows the pins.
+lassign [ord::get_die_area] x0 y0 x1 y1
+set margin 30
+set area [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+if {[info exists ::env(AREA)]} {
+  set area $::env(AREA)
+}
+save_image -width $width -area $area \
   -display_option {Layers/TopMetal1 false} \
   -display_option {Layers/TopVia1 false} \
   -display_option {Nets/Power false} \
