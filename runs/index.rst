@@ -86,3 +86,36 @@ ideal clocks before the tree. Area is the standard-cell area without fill.
      - 0
      - 48,977 cells, 1.002 mm2, 55.89%
      - signoff_pass
+   * - C1 fixed outline
+     - 6133a66 (clean clone, base only)
+     - 3
+     - GDS, sign-off cut off during DRC
+     - +0.666 (sign-off)
+     - 0
+     - +0.109 (fast)
+     - 0
+     - not known
+     - 48,766 cells, 1.000 mm2, 55.87%
+     - fixed_outline
+   * - E1 revision B
+     - 77f69f6 (ECO on the base of C1)
+     - 3
+     - ECO to GDS, partial sign-off
+     - +0.264 (sign-off)
+     - 0
+     - +0.109 (fast)
+     - 0
+     - 0 router violations
+     - 48,766 cells, 66 moved
+     - revision_b
+   * - F3 both databases
+     - 77f69f6 (clean clone)
+     - 3
+     - GDS, SIGNOFF PASS for both
+     - +0.666 base, +0.264 revision B (sign-off)
+     - 0
+     - +0.109 (fast), both
+     - 0
+     - 0, both
+     - 48,766 cells, 1.000 mm2, 55.87%
+     - fixed_outline, revision_b
