@@ -2,12 +2,20 @@ Hematite-ACQ integration notes
 ==============================
 
 ``hematite_acq`` is delivered as one flat hard block in IHP SG13G2, with 13
-SRAM macros inside. All pins are on the west edge except the prediction port,
-which sits at the north end of the east edge in the base floorplan and moves
-to the north edge in revision B. Signals inside the block use Metal1 to
-Metal5, the power grid uses Metal5 and TopMetal1, and TopMetal2 is free for
-the chip. The behaviour at the pins and registers is defined in the
-Hematite-ACQ interface.
+SRAM macros inside, in two databases that differ only at the prediction port:
+
+* the base, with the prediction port at the north end of the east edge and
+  3.5 ns budgets,
+* revision B, with the same port on the north edge and 4.35 ns budgets, made
+  as an ECO on the routed base. It is delivered pending the demodulator
+  owner's approval of revision B of the top floorplan.
+
+All other pins are on the west edge in both. Signals inside the block use
+Metal1 to Metal5, the power grid uses Metal5 and TopMetal1, and TopMetal2 is
+free for the chip. Both databases have the same outline (die 2,756.16 x
+1,735.02 um, core 2,736.00 x 1,712.34 um), the same netlist and the same
+clock tree. The behaviour at the pins and registers is defined in the
+Hematite-ACQ interface, and it is the same in both.
 
 .. list-table::
    :header-rows: 1
@@ -38,10 +46,10 @@ Hematite-ACQ interface.
      - per chain
      - 40% of the shift period
    * - Prediction record and ``pred_ready``
-     - east, north end (revision B: north)
+     - base: east, north end. Revision B: north
      - 66
      - ``core_clk``
-     - 3.5 ns in and out (revision B: 4.35 ns)
+     - base: 3.5 ns in and out. Revision B: 4.35 ns
 
 External delays count from the mean clock arrival at the port registers, so
 the insertion delay of the block trees is not taken from them. Inputs are
@@ -56,13 +64,51 @@ two aligned at the block pins. The block times all paths between the two
 domains as synchronous, with both rising edges at the same instant at the
 pins, and balances its two trees to within 0.15 ns of each other.
 
-An offset between the two edges at the pins is not modelled inside the block.
-A late ``axi_clk`` takes from the hold slack of the paths from ``core_clk`` to
-``axi_clk``, and an early one from the paths the other way. Setup on these
-paths has a full ``core_clk`` cycle and is not the limit. The chip must
-therefore keep the offset at the pins within the specification's 50 ps hold
-uncertainty, unless the sign-off timing report shows more hold slack on the
-crossing paths at the fast corner. That slack is not yet measured.
+An offset between the two edges at the pins is not modelled inside the
+block. A late ``axi_clk`` adds to the setup slack of the paths from
+``core_clk`` to ``axi_clk`` and takes from their hold slack, and the paths the
+other way see the reverse. We measured the worst slack of each kind on the
+signed-off base at every corner, with the sign-off's extracted parasitics and
+the functional constraints (``make clock-offset``, run F3 of the run table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core to axi setup
+     - core to axi hold
+     - axi to core setup
+     - axi to core hold
+     - ``axi_clk`` late by at most
+     - ``axi_clk`` early by at most
+   * - slow
+     - 0.730 ns
+     - 0.340 ns
+     - 3.455 ns
+     - 0.492 ns
+     - 0.340 ns
+     - 0.492 ns
+   * - typical
+     - 3.751 ns
+     - 0.241 ns
+     - 5.519 ns
+     - 0.252 ns
+     - 0.241 ns
+     - 0.252 ns
+   * - fast
+     - 5.417 ns
+     - 0.186 ns
+     - 6.693 ns
+     - 0.125 ns
+     - 0.186 ns
+     - 0.125 ns
+
+The block therefore tolerates ``axi_clk`` at its pin up to 0.186 ns after
+``core_clk`` and up to 0.125 ns before it, both set by hold at the fast
+corner. The script checks each figure by applying it as source latency of
+``axi_clk``, which brings the binding slack to 0. Revision B leaves the paths
+between the two clocks as they are, and ``make eco-clock-offset`` gives the
+same table on its database (run F3).
 
 ``smp_clk`` runs at 40 MHz from the front end and may have any phase against
 the other two.
@@ -129,8 +175,8 @@ is 1 and ``pred_ready`` is 0. The receiver may derive ``pred_ready`` from
 ``pred_valid`` without forming a loop, since ``pred_valid`` is registered.
 
 Inside the block ``pred_ready`` drives the load enable of the output register
-and of the skid entry behind it, so it must arrive within the 3.5 ns input
-delay. The tracker does not wait for the port. While ``pred_ready`` stays low
+and of the skid entry behind it, and the drop counter behind them, so it must
+arrive within the input delay (3.5 ns in the base, 4.35 ns in revision B). The tracker does not wait for the port. While ``pred_ready`` stays low
 the block holds the record on the port and the newest prediction in the skid
 entry. Older predictions are replaced, counted in ``DROP`` and flagged in
 ``IRQ_STATUS`` bit 4.
@@ -138,29 +184,45 @@ entry. Older predictions are replaced, counted in ``DROP`` and flagged in
 Power
 -----
 
-The supply pins of the block are TopMetal1 straps, and the chip connects to
-them from its TopMetal2 grid. Nothing of the block is on TopMetal2.
+The supply pins of the block are TopMetal1 straps, 31 for ``VDD`` and 27 for
+``VSS``, and the chip connects to them from its TopMetal2 grid. Nothing of
+the block is on TopMetal2.
 
 The specification's limit for static IR drop is 3% per rail. Because the
 drop of the chip grid adds to that of the block, the block grid is designed
 for 2% from the block pins to the cells, and 1% is left for the chip grid from
-the supply to the block pins (12 mV at the nominal 1.2 V). Sign-off of the
-block checks the 3% limit, and the 2% design target is read from the same
-report. The drop and the power are not yet measured. The workload run of the testbench
-gives the activity for the power figure.
+the supply to the block pins (12 mV at the nominal 1.2 V). The sign-off
+measures the block alone, with ideal supplies at its pins, on the power of
+the testbench's workload run (71.8 mW). The worst drop is 0.11% on ``VDD``
+(1.31 mV) and 0.10% on ``VSS`` (1.24 mV) in both databases (run F3), so the
+chip grid may take up to 2.89% of the rail at the block pins and still meet
+the specification. Revision B changes no supply wire.
 
 Pin order
 ---------
 
-The pin placement script of the flow (``flow/pins.tcl``) places the pins by
-query and writes the resulting order to ``build/hematite_acq/layout/pin_order.txt``
-(or to ``pin_order.txt`` in the folder that ``BUILD_DIR`` names). Each line
-gives the edge, the position in order along that edge, the port, its layer and
-its centre in micrometres. West and east pins are on Metal3, north and south
-pins on Metal2. The file is delivered with the hand-off views and is the
-reference for the chip top. A copy from the signed-off base layout is kept
-as ``doc/pin_order.txt``. The revision B script writes a second pin order
-for the moved prediction pins.
+The pin order is the reference for the chip top. Each line gives the edge,
+the position in order along that edge, the port, its layer and its centre in
+micrometres. West and east pins are on Metal3, north pins on Metal2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Pin order
+     - Written by
+   * - base
+     - ``doc/pin_order.txt``
+     - the pin placement of the floorplan (``flow/pins.tcl``)
+   * - revision B
+     - ``doc/pin_order_revision_b.txt``
+     - ``scripts/pin_order.py`` on the revision B database
+
+The two files differ only in the 66 prediction pins. In revision B they sit
+on Metal2 tracks at a 2.40 um pitch from x = 2,543.04 um to 2,699.04 um on the
+north edge, from ``pred_valid`` in the west through ``pred_data[0]`` to
+``pred_data[63]`` and ``pred_ready`` in the east. The build writes both files
+again as ``pin_order.txt`` in the layout and ECO folders.
 
 Scan hookup
 -----------
@@ -173,19 +235,22 @@ The block has eight scan chains. Chain k runs from ``scan_in[k]`` to
 
    * - Chains
      - Clock
+     - Flip-flops each
    * - 0 to 5
      - ``core_clk``
+     - 1,430
    * - 6
      - ``axi_clk``
+     - 816
    * - 7
      - ``smp_clk``
+     - 823
 
 In shift, ``scan_en`` and ``test_mode`` are 1 and all three clock pins run at
 20 ns (50 MHz). Scan inputs and outputs are timed with 40% of the shift period
 (8.0 ns) outside the block. Reset pins should be held high during shift,
-because ``test_mode`` connects them straight to the registers. The chain
-lengths are fixed when the chains are stitched after placement and are not yet
-known.
+because ``test_mode`` connects them straight to the registers. Revision B
+adds no flip-flop, so its chains are the base's.
 
 The memories are not in the chains, and their BIST pins are tied inactive
 inside the block, so the SRAMs cannot be tested from the block pins.
@@ -193,34 +258,52 @@ inside the block, so the SRAMs cannot be tested from the block pins.
 Hand-off
 --------
 
-The Makefile builds the hand-off views (GDS, LEF, Liberty, netlist, SPEF and
-SDC). The hand-off also holds the timing and IR reports, the pin order and
-the equivalence result of revision B. Both the base and the revision B
-databases are delivered. Neither has been signed off yet.
+``make signoff`` builds both databases from a clean checkout and signs off
+each, and ``make handoff`` then collects one folder per database under
+``build/hematite_acq/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``final.gds``
+     - layout with the kit's cell and SRAM layouts merged
+   * - ``hematite_acq.lef``
+     - abstract with pins and obstructions
+   * - ``hematite_acq_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing views, each written in a session of its own corner
+   * - ``final.v``
+     - netlist without fill
+   * - ``hematite_acq_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - extracted parasitics
+   * - ``hematite_acq.sdc``
+     - the block constraints of the database
+   * - ``pin_order.txt``
+     - pin order
+   * - ``final_timing_*.rpt``, ``VDD.log``, ``VSS.log``
+     - timing reports of each corner and the sign-off's IR reports
+   * - ``equivalence.log`` (revision B only)
+     - proof that the revision B netlist equals the base's
+
+Short excerpts of the timing and IR reports of both databases are kept in
+the run records.
 
 Revision B
 ----------
 
 Revision B of the top floorplan moves ``pred_valid``, ``pred_data[63:0]`` and
 ``pred_ready`` from the east edge to the north edge and raises their input and
-output delays to 4.35 ns (50% of the period). The new pins go on the 770 um of
-north edge east of the grid row, which holds no macro. The time left inside
-the block for ``pred_ready`` drops from 4.94 ns to 4.09 ns. The behaviour at
-the port does not change.
+output delays to 4.35 ns (50% of the period). The behaviour at the port does
+not change. The revision is a script on the routed base database, so the
+base RTL and scripts stay as they are. The ports move, the 66 port buffers
+move below them, and the 132 nets on those buffers are routed again with all
+other wires held. No cell is added, removed or resized.
 
-The change is a script on the routed base database, so the base RTL and
-scripts stay as they are. The following are frozen:
-
-* clock buffers, their placement and the clock routing,
-* SRAM placement,
-* all pins other than the 66 prediction pins.
-
-At most 3% of the standard-cell instances may be added or moved, and any new
-flip-flop joins an existing clock leaf and an existing scan chain. The output
-stage already sits in the north-east corner, within about 250 um of both pin
-sets, so we expect the change to need the new pin order, rerouting of the 66
-nets and some resizing or buffering near the corner. On the revision B
-database the clock tree is compared against the base and the disturbance count
-against the cap. Revision B has a separate sign-off configuration with the
-same limits and the 4.35 ns budgets. Because revision B still awaits the
-approval of the demodulator owner, both databases are kept.
+The following are the same as in the base, and a project script measures
+them on the revision B database: clock buffers and gates with their places,
+every clock wire, the SRAM places, all pins other than the 66, and the
+outline. The netlist is proved equal to the base's. Because revision B still
+awaits the demodulator owner's approval, both databases are delivered, and
+the chip top must use the pin order and timing views of the one it is built
+for.
