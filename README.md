@@ -8,67 +8,65 @@ metric of every hypothesis to a grid-metric memory, and tracks the grid peak
 per beam and slot to predict the next burst. It is one flat block,
 `hematite_acq`, in IHP SG13G2 at 115 MHz with 13 SRAM macros.
 
-![Routed layout](doc/layout.png)
+<img src="doc/layout.png" width="480" alt="Routed base layout">
 
-The picture is the routed base layout of commit aaeba91: the buffer bank in
-the west with its two channels, the grid-metric row on the north edge, the
+The picture is the routed base layout at the fixed outline: the buffer bank
+in the west with its two channels, the grid-metric row on the north edge, the
 tracker memory on the south edge, the lanes in stripes in the east region and
 the register block, writer and sequencer in the north-west.
 
-The base layout is signed off: `make signoff` on a clean clone of commit
-aaeba91 rebuilt it from the committed files and the sign-off command gave
-SIGNOFF PASS in both modes, with the project's own scripts passing too
-(run F2, `runs/signoff_pass.rst`). Revision B, the I/O ECO, is not started,
-so the hand-off is the base database alone.
+## Release 1.0
+
+This is release 1.0 of the block. Two databases are delivered, and both are
+signed off:
+
+- the base, with the prediction port on the east edge at 3.5 ns budgets,
+- revision B, the same block with the prediction port on the north edge at
+  4.35 ns budgets, made as an ECO on the routed base. It is delivered
+  pending the demodulator owner's approval of revision B of the top
+  floorplan.
+
+`make signoff` on a clean clone of commit 77f69f6 rebuilt both databases
+from the committed files and the sign-off command gave SIGNOFF PASS for
+`hematite_acq` and for `hematite_acq_eco`, with every project script passing
+(run F3, `runs/fixed_outline.rst` and `runs/revision_b.rst`).
 
 ## Targets and results
 
-Figures come from run F2 (commit aaeba91, RTL of commit 6faad83) unless the
-row says otherwise; `runs/index.rst` lists every run.
+Figures come from run F3 (commit 77f69f6). Port slack comes from the
+project's port-path session on the sign-off's parasitics, at the slow
+corner. The clock rows come from the project's clock report on the layout
+flow's parasitics, and the rest from the sign-off command unless the row
+says otherwise. `runs/index.rst` lists every run.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base | Revision B |
 |---|---|---|---|
-| Setup, every mode and corner | no violation | +0.776 ns (func, slow); shift +4.638 ns | F2, sign-off |
-| Hold, every mode and corner | no violation | +0.124 ns (fast) | F2, sign-off |
-| Sample stream input delay | 10.0 ns | constrained as specified, sdc check passes | F2, sign-off |
-| AXI4-Lite input and output delay | 7.8 ns | constrained as specified, sdc check passes | F2, sign-off |
-| Prediction port input and output delay | 3.5 ns | constrained as specified, sdc check passes | F2, sign-off |
-| Clock insertion | 3.0 ns or less | 1.678 ns latest, 1.566 ns mean core_clk (slow) | F2, clock report |
-| Clock skew per domain | 0.6 ns or less | 0.204 ns core_clk, 0.197 smp_clk, 0.051 axi_clk (slow) | F2, clock report |
-| core_clk and axi_clk mean insertion | within 0.15 ns | 0.032 / 0.079 / 0.093 ns (slow / typ / fast) | F2, clock report |
-| Static IR drop per rail | 3% or less (2% in the block) | 0.13% at 72.0 mW | F2, sign-off |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no wire above Metal5; supply pins on TopMetal1, TopMetal2 empty | F2, sign-off routing |
-| Utilization | 56% on the routed design | 55.89% | F2, routed-area script |
-| Outline | 1.6:1, long side east-west | core 2,737.44 x 1,712.34 um (1.599:1) | F2 |
-| Throughput, 196,608 / (grid_cycles x lanes) | at least 0.99 | 0.99954 (65,566 cycles, 3 lanes) | F2, bench `+test=workload` |
-| Placed standard cells | about 31,000 (plan) | 48,977 with LANES = 3 | F2, sign-off |
-| DRC and LVS | no marker | 0 markers (main and extra rules), LVS pass | F2, sign-off |
-| Coverage, lines and branches | 90% | 99.79%, 99.49% | F2, sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | F2, sign-off |
-| Scan chains | 8, one clock domain each | 6 x 1,430 core_clk, 816 axi_clk, 823 smp_clk | F2, scan shift |
+| Setup, every mode and corner | no violation | +0.666 ns (func, slow); shift +4.804 ns | +0.264 ns (func, slow, `pred_ready` at 4.35 ns); shift +4.804 ns |
+| Hold, every mode and corner | no violation | +0.109 ns (fast) | +0.109 ns (fast) |
+| Sample stream input delay | 10.0 ns | +12.685 ns | +12.685 ns |
+| AXI4-Lite input and output delay | 7.8 ns | +2.335 ns in, +7.255 ns out | +2.335 ns in, +7.255 ns out |
+| Prediction port input and output delay | 3.5 ns (base), 4.35 ns (revision B) | +0.952 ns in, +3.847 ns out | +0.125 ns in, +2.972 ns out |
+| Clock insertion | 3.0 ns or less | 1.721 ns latest arrival (axi_clk, slow), clock report | unchanged tree, same figure |
+| Clock skew per domain | 0.6 ns or less | 0.230 ns core_clk, 0.164 ns smp_clk, 0.095 ns axi_clk (slow), clock report | unchanged tree, same figure |
+| core_clk and axi_clk mean insertion | within 0.15 ns | 0.084 / 0.004 / 0.055 ns (slow / typ / fast), clock report | unchanged tree, same figure |
+| Static IR drop per rail | 3% or less (2% in the block) | 0.11% VDD, 0.10% VSS at 71.8 mW | 0.11% VDD, 0.10% VSS at 71.8 mW |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no wire above Metal5, TopMetal2 empty | same |
+| Outline, fixed at RTL freeze | 1.6:1, die_area_um2 4,781,000 to 4,782,500 | die 2,756.16 x 1,735.02 um, 4,781,993 um2 | same outline |
+| Utilization | 56% on the routed design | 55.87%, routed-area script | 55.87% |
+| Throughput, 196,608 / (grid_cycles x lanes) | at least 0.99 | 0.99954 (65,566 cycles, 3 lanes) | same netlist |
+| Placed standard cells | about 31,000 (plan) | 48,766 with LANES = 3 | 48,766 |
+| DRC and LVS | no marker | 0 markers (main and extra rules), LVS pass | 0 markers, LVS pass |
+| Coverage, lines and branches | 90% | 99.79%, 99.49% | same RTL |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | same RTL |
+| Scan chains | 8, one clock domain each | 6 x 1,430 core_clk, 816 axi_clk, 823 smp_clk | same chains |
+| ECO: cells added or moved | 3% of 48,766 (1,462) | | 0 added, 66 moved (0.14%) |
+| ECO: clock tree, SRAMs, other pins | unchanged | | unchanged (1,723 buffers, 19 gates, 1,745 nets, 13 SRAMs, 172 other pins) |
+| ECO: equivalence with the base | proved | | equivalent, 54,672 compare points |
 
 The size came out above the plan: one lane synthesizes to about 8,700 cells,
 against 4,300 planned, because its correlation span is a 1,848-flop delay
 line and the kit has no full-adder cell. LANES was set to 3, the accepted
-value nearest 31,000 placed cells, and the planned size is corrected to the
-measured one (see `runs/first_synthesis.rst`).
-
-## RTL freeze and outline
-
-The RTL is frozen at commit 6faad83. A later RTL change needs a reason from
-a report, a review or a failing test. The routed standard-cell area of the
-first full pass is 1,002,402 um2 (scan, tree, repair and hold cells
-included; fill excluded) beside 1,617,261 um2 of macros. At 56% and 1.6:1
-that gives the outline fixed at freeze:
-
-| Quantity | Value |
-|---|---|
-| Core width x height | 2,736.00 x 1,712.34 um |
-| Die width x height | 2,756.16 x 1,735.02 um |
-| die_area_um2 | 4,781,993 |
-
-The signed-off base layout still uses the outline sized from synthesis
-(core 2,737.44 x 1,712.34 um, die 4,784,491 um2), 1.44 um wider.
+value nearest 31,000 placed cells (`runs/first_synthesis.rst`).
 
 ## Status
 
@@ -76,39 +74,60 @@ Closed:
 
 - Specification, interface, integration notes and review table (`doc/`).
 - Reference model and generated test cases (`model/`, `tests/cases/`).
-- RTL of every unit at full size, with 13 SRAM macros (`rtl/`), frozen.
+- RTL of every unit at full size, with 13 SRAM macros (`rtl/`), frozen at
+  commit 6faad83.
 - Self-checking testbench with nine runs; coverage and mutants in CI.
 - Constraints for the func and shift modes (`constraints/`).
-- Synthesis, floorplan, power grid, scan, placement, clock trees, routing,
-  GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC)
-  from make; the pin order is kept in `doc/pin_order.txt`.
-- Whole sign-off of the base layout: SIGNOFF PASS (run F2).
+- Synthesis, floorplan at the fixed outline, power grid, scan, placement,
+  clock trees, routing, GDS and the hand-off views from make.
+- Revision B as a script on the routed base (`eco/`), with its own sign-off
+  configuration, the project's disturbance and clock-tree measurement and
+  the equivalence proof against the base.
+- Whole sign-off of both databases: SIGNOFF PASS (run F3).
 
 Open:
 
-- Revision B (the prediction port on the north edge, 4.35 ns budgets) and
-  its ECO database, sign-off and equivalence result.
-- Mutant survivors 1, 9, 11 and 26 stay: no port can see them
-  (`runs/mutants.rst`).
-- Not judged by any run: the density rules (no fill is drawn), the drop of
-  the chip grid above the block, and glitch power.
+- The sign-off's release bars (`make release`) on both databases.
+- Mutant survivors 1, 9, 11 and 26 have no test, because no port can see
+  them (`runs/mutants.rst`).
+- The placed size is 48,766 cells against the plan's "about 31,000"; no
+  LANES value reaches it without cutting function.
+- The sign-off times with the cell Liberty in the layout flow's platform
+  (revision 0.1.3), while the layout flow and the project's timing scripts
+  read the kit's own (revision 0.1.4). On the same parasitics the project's
+  session reads +0.125 ns on `pred_ready` of revision B where the sign-off
+  reads +0.264 ns, so the figure above is the tighter one. The share of the
+  Liberty revision in that difference was not separated in a recorded run.
+
+Not run or not judged by any run:
+
+- The density rules, because no metal or active fill is drawn.
+- The drop of the chip grid above the block (the sign-off holds the supply
+  pins ideal), and glitch power.
+- 353 of 34,166 compare points of the sign-off's rtl check rest on 20,000
+  random cycles rather than a proof (the lanes' squarer and adder registers).
+- The inside of the SRAM macros, which the kit gives as abstracts.
+- The shift mode was timed but not searched for crossings.
 
 ## Building and testing
 
 The test command is `make check`; CI runs it through `.ci/run`. It runs the
 sign-off command's lock, design, bench, coverage and mutants checks, then
 synthesis and placement, both equivalence proofs, the early sign-off on the
-placed DEF and the floorplan check, and ends with a `N passed, N failed`
-line. It takes about ten minutes.
+placed DEF and the floorplan check with its bad cases, and ends with a
+`N passed, N failed` line. It takes about twelve minutes. The revision B
+checks need the routed base, so they run in `make signoff`.
 
-`make signoff` needs a clean work tree, rebuilds every stage to GDS, runs
-the whole sign-off (about 85 minutes, most of it DRC) and the project's
-clock report, scan shift, floorplan, routed-area and reset-state scripts,
-and prints their verdicts.
+| Target | What it does |
+|---|---|
+| `make signoff` | on a clean work tree, rebuilds the base and revision B, runs the whole sign-off of both side by side and the project's scripts for both (clock report, clock offset, port paths, scan shift, floorplan, routed area, reset state, the revision B measurement and equivalence); about 70 minutes |
+| `make release` | the sign-off's release bars on both databases |
+| `make eco` | revision B from the base's final database |
+| `make handoff` | one folder per database with GDS, LEF, Liberty and SPEF per corner, netlist, SDC, pin order, timing and IR reports |
+| `make synth`, `place`, `cts`, `route`, `finish` | the base flow stage by stage |
 
-Other targets: `make synth`, `make place`, `make cts`, `make route`,
-`make finish`, `make clock-report`, `make scan-shift`, `make reset-state` and
-`make routed-area`. Results go to `build/`.
+Results go to `build/`. Each stage is rebuilt when the content of its
+inputs changes.
 
 ## What the project needs
 
@@ -126,11 +145,12 @@ Other targets: `make synth`, `make place`, `make cts`, `make route`,
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench, scan shift and reset-state benches |
 | `model/` | bit-exact reference model and case generator |
-| `tests/cases/` | generated test inputs and the floorplan check's bad case |
+| `tests/cases/` | generated test inputs and the bad cases of the floorplan and revision B checks |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | layout flow scripts and their make includes |
-| `scripts/` | project checks: floorplan, clock report, pictures, CI steps |
-| `signoff/` | sign-off configuration and the specification's limits |
-| `doc/` | specification, interface, integration notes, design review |
+| `eco/` | revision B: constraint patch, ECO scripts and make include |
+| `scripts/` | project checks: floorplan, revision B, clock report and offset, port paths, pictures, CI steps |
+| `signoff/` | sign-off configurations of both databases and the specification's limits |
+| `doc/` | specification, interface, integration notes, design review, pin orders |
 | `runs/` | run table and records |
 | `tools/` | everything that names the team's tools |
