@@ -15,6 +15,7 @@ layout = $(LAYOUT_COMMAND) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 EQUIVALENCE_SCRIPT := tools/equivalence.py
 EQUIVALENCE_COMMAND = python3 $(EQUIVALENCE_SCRIPT) --wall 1800
 prove = $(EQUIVALENCE_COMMAND) $(1)
+EQUIVALENCE_LOG := eqcheck.out
 
 # SIMULATION
 # Specify blocks are off. The kit's cell and SRAM models hold only zero delays
