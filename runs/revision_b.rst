@@ -128,14 +128,15 @@ Equivalence
 -----------
 
 ``make eco-equivalence`` proves the revision B netlist equal to the base's
-final netlist with ``scan_en`` held at 0 and the scan outputs left out::
+final netlist with ``scan_en`` held at 0 and the scan outputs left out. In
+F3 the proof ended EQUIVALENT: 54,672 compare points in each netlist, all
+compared, no difference and none left open. The SRAMs and antenna diodes
+were compared at their pins, and the registers were left free rather than
+paired by name. The verdict lines are kept with the tool notes
+(``tools/README.rst``, Equivalence), and the hand-off copies the log as
+``equivalence.log``.
 
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
-   with registers free (not paired one to one), assuming inputs held at constants: scan_en=0;
-   ... boxes, compared at their pins alone: 24; instances dropped: 3 in the golden, 0 in the candidate
-   comparison: compare_points_comparable 54672, compare_points_compared 54672, differences_found 0
-
-The three instances dropped from the base's netlist are decap cells
+Three instances of the base's netlist were left out of the proof. They are decap cells
 (``FILLER_ANT_1``, ``_3`` and ``_9``) that the base's antenna repair placed as
 fill. They have no signal pin, and the ECO's fill step replaced them with
 ordinary fill. The sign-off's equiv and rtl checks also pass on revision B.
