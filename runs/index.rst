@@ -119,3 +119,14 @@ ideal clocks before the tree. Area is the standard-cell area without fill.
      - 0, both
      - 48,766 cells, 1.000 mm2, 55.87%
      - fixed_outline, revision_b
+   * - RL1 release bars
+     - 378ff52 (databases of F3)
+     - 3
+     - release sign-off of both, SIGNOFF PASS
+     - +0.666 base, +0.264 revision B (sign-off)
+     - 0
+     - +0.109 (fast), both
+     - 0
+     - 0, both (main rules)
+     - 48,766 cells, 1.000 mm2, 55.87%
+     - release

@@ -31,6 +31,11 @@ from the committed files and the sign-off command gave SIGNOFF PASS for
 `hematite_acq` and for `hematite_acq_eco`, with every project script passing
 (run F3, `runs/fixed_outline.rst` and `runs/revision_b.rst`).
 
+The release commit is 378ff52. `make release` on it passed the sign-off's
+release bars on both configurations (run RL1, `runs/release.rst`), with
+the databases of F3, since no stage input changed between the two commits.
+Later commits change only the documents.
+
 ## Targets and results
 
 Figures come from run F3 (commit 77f69f6). Port slack comes from the
@@ -84,10 +89,11 @@ Closed:
   configuration, the project's disturbance and clock-tree measurement and
   the equivalence proof against the base.
 - Whole sign-off of both databases: SIGNOFF PASS (run F3).
+- Release bars of both databases: SIGNOFF PASS with `--release` (run RL1,
+  commit 378ff52).
 
 Open:
 
-- The sign-off's release bars (`make release`) on both databases.
 - Mutant survivors 1, 9, 11 and 26 have no test, because no port can see
   them (`runs/mutants.rst`).
 - The placed size is 48,766 cells against the plan's "about 31,000"; no
@@ -101,7 +107,8 @@ Open:
 
 Not run or not judged by any run:
 
-- The density rules, because no metal or active fill is drawn.
+- The density rules, because no metal or active fill is drawn. The release
+  run checked the kit's main DRC rules only; the extra rules passed in F3.
 - The drop of the chip grid above the block (the sign-off holds the supply
   pins ideal), and glitch power.
 - 353 of 34,166 compare points of the sign-off's rtl check rest on 20,000
