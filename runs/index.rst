@@ -130,3 +130,14 @@ ideal clocks before the tree. Area is the standard-cell area without fill.
      - 0, both (main rules)
      - 48,766 cells, 1.000 mm2, 55.87%
      - release
+   * - X1 kit Liberty 0.1.4
+     - 378ff52 (databases of F3)
+     - 3
+     - sign-off timing only, both databases
+     - +0.368 base, +0.123 revision B (sign-off)
+     - 0
+     - +0.092 (fast), both
+     - 
+     - 
+     - 48,766 cells
+     - liberty_revision

@@ -99,11 +99,11 @@ Open:
 - The placed size is 48,766 cells against the plan's "about 31,000"; no
   LANES value reaches it without cutting function.
 - The sign-off times with the cell Liberty in the layout flow's platform
-  (revision 0.1.3), while the layout flow and the project's timing scripts
-  read the kit's own (revision 0.1.4). On the same parasitics the project's
-  session reads +0.125 ns on `pred_ready` of revision B where the sign-off
-  reads +0.264 ns, so the figure above is the tighter one. The share of the
-  Liberty revision in that difference was not separated in a recorded run.
+  (revision 0.1.3), while the layout flow, the views and the project's
+  timing scripts read the kit's own (revision 0.1.4). Timed again on 0.1.4
+  (run X1, `runs/liberty_revision.rst`), both databases still pass slack,
+  clocks and electrical, with setup +0.368 ns (base) and +0.123 ns
+  (revision B) and hold +0.092 ns. The recorded sign-off stays on 0.1.3.
 
 Not run or not judged by any run:
 
