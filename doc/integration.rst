@@ -307,3 +307,9 @@ outline. The netlist is proved equal to the base's. Because revision B still
 awaits the demodulator owner's approval, both databases are delivered, and
 the chip top must use the pin order and timing views of the one it is built
 for.
+
+.. image:: layout_revision_b.png
+   :width: 400
+
+The picture shows the north-east corner of revision B, with the 66 pins on
+the north edge and their wires down to the prediction stage.

@@ -683,8 +683,10 @@ are the base's with a patch that changes those two budgets and nothing else.
   west to east, is the base's order along the east edge from south to north.
 * Port buffers: each of the 66 ports keeps its own buffer, which moves into
   the top row below its pin. Every other cell is locked while the buffers are
-  legalized, and fill is laid again around them. No cell is added, resized or
-  removed, so the netlist is the base's.
+  legalized, and fill is laid again around them. The base's fill includes
+  three decap cells that its antenna repair placed, and ordinary fill takes
+  their place. No logic cell is added, resized or removed, so the netlist is
+  the base's apart from those fill cells.
 * Wires: the 132 nets on the moved buffers lose their wires. The base's other
   wires are held as fixed special wiring while the router lays the opened
   nets, and the new wiring is then spliced into the database. A held net that
