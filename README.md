@@ -131,6 +131,7 @@ checks need the routed base, so they run in `make signoff`.
 | `make release` | the sign-off's release bars on both databases |
 | `make eco` | revision B from the base's final database |
 | `make handoff` | one folder per database with GDS, LEF, Liberty and SPEF per corner, netlist, SDC, pin order, timing and IR reports |
+| `make pictures` | the layout pictures in `doc/`, drawn offscreen from both final databases |
 | `make synth`, `place`, `cts`, `route`, `finish` | the base flow stage by stage |
 
 Results go to `build/`. Each stage is rebuilt when the content of its
