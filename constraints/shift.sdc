@@ -69,8 +69,16 @@ set_output_delay {*}$smp_edge -min 0.0 [get_ports {scan_out[7]}]
 # RESETS
 # The reset pins are asynchronous and, with the synchronizers bypassed, reach the clear pin of every flip-flop of
 # their domain. One shift period bounds that tree, and no hold check applies.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n smp_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n axi_rst_n smp_rst_n}]
+set reset_ports [get_ports {core_rst_n axi_rst_n smp_rst_n}]
+set_max_delay 20.0 -ignore_clock_latency -from $reset_ports -to [all_registers -async_pins]
+set_false_path -hold -from $reset_ports -to [all_registers -async_pins]
+# The bypassed resets also arrive as data: core_rst_n at the register block's core-in-reset status and read-back
+# registers and at the first stage of its own synchronizer, axi_rst_n at that stage and at the enables of the
+# register block's two clock gates. The tester holds the reset pins still while it shifts, so these take the same
+# bound and no hold check.
+set reset_data_pins [concat [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == D"] [get_pins *.u_icg/GATE]]
+set_max_delay 20.0 -ignore_clock_latency -from $reset_ports -to $reset_data_pins
+set_false_path -hold -from $reset_ports -to $reset_data_pins
 
 # SAMPLE CLOCK CROSSINGS
 # Every chain stays inside one domain, so the only paths between smp_clk and the other two are the functional
