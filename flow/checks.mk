@@ -1,4 +1,4 @@
-.PHONY: scan-shift reset-state routed-area clock-offset port-paths signoff release
+.PHONY: scan-shift reset-state routed-area clock-offset port-paths exception-endpoints signoff release
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_TIMEOUT := 900
@@ -68,6 +68,17 @@ port-paths: $(FINAL_GDS) $(ECO_SDC)
 	$(foreach corner,slow fast,$(call port_paths,$(LAYOUT_DIR),$(SIGNOFF_OUT),$(corner),constraints/func.sdc,base) && \
 	  $(call port_paths,$(LAYOUT_DIR),$(SIGNOFF_OUT),$(corner),$(ECO_SDC),revision_b) &&) true
 
+# EXCEPTION ENDPOINTS
+# Every endpoint behind the reset and crossing exceptions of each mode, on the
+# final database at the slow corner, by pin and register group. A report,
+# which fails only when it cannot be made.
+exception_endpoints = MODE=$(2) DB=final.odb CORNER=slow SDC=constraints/$(2).sdc BUILD_DIR=$(1) \
+  $(call layout,scripts/exception_endpoints.tcl,$(1)/exception_endpoints_$(2).log) && \
+  grep '^EXCEPTED' $(1)/exception_endpoints_$(2).log
+
+exception-endpoints: $(FINAL_GDS)
+	$(call exception_endpoints,$(LAYOUT_DIR),func) && $(call exception_endpoints,$(LAYOUT_DIR),shift)
+
 # SIGN-OFF
 # The sign-off runs only on a work tree equal to its last commit and builds
 # every stage again, the base and then revision B, so that nothing from an
@@ -114,6 +125,7 @@ signoff:
 	  step clock-report $(STEP_MAKE) clock-report-final; \
 	  step clock-offset $(STEP_MAKE) clock-offset; \
 	  step port-paths $(STEP_MAKE) port-paths; \
+	  step exception-endpoints $(STEP_MAKE) exception-endpoints; \
 	  step scan-shift $(STEP_MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST); \
 	  step floorplan $(STEP_MAKE) check-floorplan; \
 	  step floorplan-cases $(STEP_MAKE) check-floorplan-cases; \
@@ -128,8 +140,8 @@ signoff:
 	  step eco-measure-cases $(STEP_MAKE) check-eco-cases; \
 	  step eco-equivalence $(STEP_MAKE) eco-equivalence; \
 	else \
-	  for name in sign-off sign-off-eco clock-report clock-offset scan-shift floorplan floorplan-cases routed-area \
-	    eco-clock-report eco-clock-offset eco-scan-shift eco-floorplan eco-routed-area eco-measure eco-measure-cases \
+	  for name in sign-off sign-off-eco clock-report clock-offset port-paths exception-endpoints scan-shift floorplan floorplan-cases routed-area \
+	    eco-clock-report eco-clock-offset eco-port-paths eco-scan-shift eco-floorplan eco-routed-area eco-measure eco-measure-cases \
 	    eco-equivalence; do echo "FAIL $$name (not run: no final database)" >> $(VERDICTS); done; \
 	fi; \
 	step reset-state $(STEP_MAKE) reset-state; \
