@@ -141,3 +141,14 @@ ideal clocks before the tree. Area is the standard-cell area without fill.
      - 
      - 48,766 cells
      - liberty_revision
+   * - L1 one library
+     - 224d290 (clean clone)
+     - 3
+     - GDS, SIGNOFF PASS for both on the kit's Liberty
+     - +0.368 base, +0.123 revision B (sign-off)
+     - 0
+     - +0.092 (fast), both
+     - 0
+     - 0, both
+     - 48,766 cells, 1.000 mm2, 55.87%
+     - one_library, handoff

@@ -69,3 +69,17 @@ library. The recorded sign-off (F3, RL1) stays on the sign-off's default
 library, and the figures on revision 0.1.4 are the ones to use if the chip
 is timed with the kit's own files. X1 ran timing only. Power, IR and the
 gate-level simulation were not repeated on the newer library.
+
+Run L1
+------
+
+X1 was replaced by run L1, ``make signoff SIGNOFF_FLAGS=--record`` on a
+clean clone of commit 224d290, in which both committed sign-off
+configurations name the kit's cell and SRAM Liberty for every corner. It
+rebuilt both databases bit for bit, and the whole sign-off, power, IR and
+the gate-level simulation included, gave SIGNOFF PASS for both, with every
+project script passing. Its timing figures equal X1's to the picosecond
+(setup +0.368 ns base, +0.123 ns revision B, hold +0.092 ns). Power rose
+from 71.8 mW to 72.8 mW and the worst IR drop from 1.31 mV to 1.35 mV, both
+well inside their limits. ``runs/signoff.csv`` is L1's, and the record of
+the run is in the one-library record.
