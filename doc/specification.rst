@@ -710,3 +710,81 @@ at the slow and fast corners. The workload run prints
 full buffer, and the throughput goal above is computed from them. Revision B
 has a separate sign-off configuration with the same limits and its 4.35 ns port
 budgets.
+
+Timing exceptions
+   Every exception bounds a reset pin or a clock crossing. The sign-off's
+   timing audit counts, for each exception, the endpoints whose paths it
+   covers, and the figure ``excepted_endpoints`` is their sum over both
+   modes. An endpoint under a bound and a hold false path counts once for
+   each, so 21,176 stands for 143 distinct endpoints in ``func`` and 10,445 in
+   ``shift``, of 62,933 timed ones. The counts are from run L1.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Mode
+        - Exception
+        - Reason
+        - Endpoints
+      * - func
+        - ``set_max_delay 8.696`` from the reset pins
+        - The pins reach only their synchronizers: the first stage of the
+          core and axi ones, both clear pins of the smp one and the three
+          bypass multiplexers, which ``test_mode`` blocks
+        - 7
+      * - func
+        - ``set_false_path -hold`` from the reset pins
+        - Same paths, asynchronous
+        - 7
+      * - func, shift
+        - ``set_max_delay 8.696`` from ``smp_clk`` to ``core_clk`` and
+          ``axi_clk``
+        - Two-flop synchronizers (full flags, restart handshake, 64 bits of
+          Gray-coded overrun count) and the 48 header bits held under the
+          synchronized full flag
+        - 122 each
+      * - func, shift
+        - ``set_false_path -hold``, same clocks
+        - Same paths
+        - 122 each
+      * - func, shift
+        - ``set_max_delay 8.696`` from ``core_clk`` and ``axi_clk`` to
+          ``smp_clk``
+        - Two-flop synchronizers of the release flags, capture enables and
+          restart handshakes
+        - 14 each
+      * - func, shift
+        - ``set_false_path -hold``, same clocks
+        - Same paths
+        - 14 each
+      * - shift
+        - ``set_max_delay 20.0`` from the reset pins to the clear pins
+        - With the synchronizers bypassed, each pin drives the clear pin of
+          every flip-flop of its domain
+        - 10,215
+      * - shift
+        - ``set_false_path -hold``, same pins
+        - The tester holds the resets still while it shifts
+        - 10,215
+      * - shift
+        - ``set_max_delay 20.0`` from the reset pins to data pins
+        - The bypassed resets also arrive as data: 90 registers of the
+          register block that act on the core's reset status (read data,
+          interrupts, memory readback), the first stage of two synchronizers
+          and the enables of two clock gates
+        - 94
+      * - shift
+        - ``set_false_path -hold``, same pins
+        - Same paths, held still
+        - 94
+      * - Total
+        -
+        -
+        - 21,176
+
+   The shift-mode reset bound once covered clear pins and data pins in one
+   exception whose reason named only the clear pins. It is now split in two,
+   which leaves the count as it was. ``make exception-endpoints`` lists every
+   endpoint of these groups on the final database by pin and register group,
+   and every one of them is a reset synchronizer, a clear pin, one of the
+   data pins above or a crossing named in the sign-off's crossing entries.
