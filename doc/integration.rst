@@ -69,7 +69,8 @@ block. A late ``axi_clk`` adds to the setup slack of the paths from
 ``core_clk`` to ``axi_clk`` and takes from their hold slack, and the paths the
 other way see the reverse. We measured the worst slack of each kind on the
 signed-off base at every corner, with the sign-off's extracted parasitics and
-the functional constraints (``make clock-offset``, run F3 of the run table):
+the functional constraints (``make clock-offset``, run L1 of the run table,
+which gave the same figures as F3):
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +109,7 @@ The block therefore tolerates ``axi_clk`` at its pin up to 0.186 ns after
 corner. The script checks each figure by applying it as source latency of
 ``axi_clk``, which brings the binding slack to 0. Revision B leaves the paths
 between the two clocks as they are, and ``make eco-clock-offset`` gives the
-same table on its database (run F3).
+same table on its database (run L1).
 
 ``smp_clk`` runs at 40 MHz from the front end and may have any phase against
 the other two.
@@ -193,8 +194,8 @@ drop of the chip grid adds to that of the block, the block grid is designed
 for 2% from the block pins to the cells, and 1% is left for the chip grid from
 the supply to the block pins (12 mV at the nominal 1.2 V). The sign-off
 measures the block alone, with ideal supplies at its pins, on the power of
-the testbench's workload run (71.8 mW). The worst drop is 0.11% on ``VDD``
-(1.31 mV) and 0.10% on ``VSS`` (1.24 mV) in both databases (run F3), so the
+the testbench's workload run (72.8 mW). The worst drop is 0.11% on ``VDD``
+(1.35 mV) and 0.10% on ``VSS`` (1.26 mV) in both databases (run L1), so the
 chip grid may take up to 2.89% of the rail at the block pins and still meet
 the specification. Revision B changes no supply wire.
 
@@ -272,22 +273,34 @@ each, and ``make handoff`` then collects one folder per database under
    * - ``hematite_acq.lef``
      - abstract with pins and obstructions
    * - ``hematite_acq_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing views, each written in a session of its own corner
+     - timing views, each written in a session of its own corner on the
+       sign-off's parasitics of that corner
    * - ``final.v``
      - netlist without fill
    * - ``hematite_acq_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - extracted parasitics
+     - the sign-off's extracted parasitics
    * - ``hematite_acq.sdc``
      - the block constraints of the database
    * - ``pin_order.txt``
      - pin order
-   * - ``final_timing_*.rpt``, ``VDD.log``, ``VSS.log``
-     - timing reports of each corner and the sign-off's IR reports
+   * - ``timing_*.rpt``
+     - timing of each view's session, without port drivers
+   * - ``signoff_setup_*.rpt``, ``signoff_hold_*.rpt``
+     - the sign-off's setup and hold reports of both modes at each corner
+   * - ``VDD.log``, ``VSS.log``
+     - the sign-off's IR reports
    * - ``equivalence.log`` (revision B only)
      - proof that the revision B netlist equals the base's
 
-Short excerpts of the timing and IR reports of both databases are kept in
-the run records.
+All of these come from one cell library, the kit's own Liberty in
+``libs.ref`` (standard cells revision 0.1.4, SRAM views beside them), which
+synthesis, the layout flow, the views and the sign-off read alike. The
+sign-off configurations name these files for each corner. Release 1.0 was
+signed off on the layout platform's older copy (revision 0.1.3) and is
+superseded. Inside the block the views agree with the sign-off within 1 ps.
+Input paths read up to 0.06 ns more slack in the views, because the views
+leave the port drivers to the chip top. Short excerpts of the timing and IR
+reports of both databases are kept in the run records.
 
 Revision B
 ----------

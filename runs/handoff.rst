@@ -2,18 +2,26 @@ Hand-off views
 ==============
 
 ``make handoff`` collects one folder per database under
-``build/hematite_acq/handoff``, from the databases and sign-off runs of run F3
-(clean clone of commit 77f69f6). The folders hold the GDS, the netlist, the
-LEF, a Liberty view and a SPEF for each corner, the SDC, the pin order, the
-layout flow's final timing reports and the sign-off's IR reports, and for
-revision B the equivalence log. This record keeps short excerpts of the
-timing and IR reports.
+``build/hematite_acq/handoff``, from the databases and sign-off runs of run
+L1 (clean clone of commit 224d290, hand-off from commit 2a087bc on the same
+databases). Each folder holds the GDS, the netlist, the LEF, the block
+constraints and the pin order, and for each corner the sign-off's SPEF, a
+Liberty view with its timing report, and the sign-off's setup and hold
+reports of both modes. The sign-off's IR reports and, for revision B, the
+equivalence log complete it.
+
+Every file that carries a delay comes from one library and one extraction:
+the kit's cell and SRAM Liberty in ``libs.ref`` (cell revision 0.1.4), and
+the sign-off's parasitics of that corner. The views are written by
+``scripts/handoff_views.tcl``, one corner a session, on the sign-off's SPEF.
+Release 1.0 handed off views that the flow wrote on its own extraction,
+which is nominal at every corner, where the sign-off scales the capacitance
+by 1.12 at slow and 0.88 at fast.
 
 Timing
 ------
 
-The sign-off's worst slack of each database in both modes, with its own
-extraction at each corner:
+The sign-off's worst slack of each database in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -25,83 +33,90 @@ extraction at each corner:
      - Hold, func / shift (ns)
    * - base
      - slow
-     - +0.666
-     - +4.804
-     - +0.319 / +0.319
+     - +0.368
+     - +4.666
+     - +0.285 / +0.285
    * - base
      - typ
-     - +2.588
-     - +7.066
-     - +0.208 / +0.208
+     - +2.485
+     - +7.056
+     - +0.182 / +0.182
    * - base
      - fast
-     - +3.438
-     - +7.729
-     - +0.109 / +0.109
+     - +3.360
+     - +7.722
+     - +0.092 / +0.092
    * - revision B
      - slow
-     - +0.264
-     - +4.804
-     - +0.319 / +0.319
+     - +0.123
+     - +4.666
+     - +0.285 / +0.285
    * - revision B
      - typ
-     - +1.750
-     - +7.066
-     - +0.208 / +0.208
+     - +1.647
+     - +7.056
+     - +0.182 / +0.182
    * - revision B
      - fast
-     - +2.595
-     - +7.729
-     - +0.109 / +0.109
+     - +2.527
+     - +7.722
+     - +0.092 / +0.092
 
-Revision B loses setup in func mode on ``pred_ready`` alone, whose budget it
-raises to 4.35 ns. Its shift-mode figures equal the base's.
-
-The layout flow's final report of each corner (``final_timing_*.rpt``)
-times the views' constraints, without port drivers, on the flow's own
-extraction and the kit's cell Liberty. Its summary lines, worst slack per
-path group, base then revision B:
+The views' own timing reports (``timing_*.rpt``) time the view constraints,
+which leave out the port drivers, on the same parasitics. Their worst slack
+per path group, base then revision B:
 
 ::
 
    base, slow          hold     setup        revision B, slow     hold     setup
-   asynchronous        1.107    1.520        asynchronous         1.107    1.520
-   axi_clk             0.292    1.164        axi_clk              0.292    1.163
-   core_clk            0.308    0.543        core_clk             0.308    0.224
-   smp_clk             0.301   11.725        smp_clk              0.301   11.725
+   asynchronous        1.154    1.345        asynchronous         1.154    1.345
+   axi_clk             0.264    0.767        axi_clk              0.264    0.766
+   core_clk            0.293    0.367        core_clk             0.299    0.156
+   smp_clk             0.320   11.549        smp_clk              0.320   11.549
 
    base, fast          hold     setup        revision B, fast     hold     setup
-   asynchronous        0.408    5.575        asynchronous         0.408    5.575
-   axi_clk             0.097    5.241        axi_clk              0.097    5.240
-   core_clk            0.086    3.338        core_clk             0.086    2.475
-   smp_clk             0.112   13.361        smp_clk              0.112   13.361
+   asynchronous        0.389    5.684        asynchronous         0.389    5.684
+   axi_clk             0.111    5.432        axi_clk              0.111    5.432
+   core_clk            0.091    3.392        core_clk             0.091    2.530
+   smp_clk             0.109   13.432        smp_clk              0.109   13.432
 
    tns max 0.000, tns min 0.000 in every report
 
-These figures are lower than the sign-off's by up to 0.12 ns in setup and
-0.02 ns in hold. The flow reads the kit's Liberty (revision 0.1.4) where the
-sign-off reads the layout platform's copy (revision 0.1.3), and the flow's
-SPEF is its own extraction. The sign-off's figures are the ones that count.
+Inside the block the two agree: the base's worst setup path at slow reads
++0.367 ns against the sign-off's +0.368 ns, and hold at fast +0.091 ns
+against +0.092 ns. Paths from an input read more slack in the views, up to
+0.06 ns at typ on ``pred_ready`` and 0.03 ns on revision B's ``pred_ready``
+at slow, because the view constraints leave the port drivers to the chip
+top. In release 1.0 the flow's reports differed from the sign-off by up to
+0.12 ns in setup.
 
-Each Liberty view was written in a session that had only its own corner
-loaded. The clock-to-output of ``pred_data[45]`` at the smallest load and
-slew shows the corners apart:
+The clock-to-output of ``pred_data[45]`` at the smallest load and slew shows
+the corners apart, and how the corner scaling of the parasitics moved it:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - base (ns)
-     - revision B (ns)
+     - base, L1 (ns)
+     - revision B, L1 (ns)
+     - base, release 1.0 (ns)
    * - fast (1.32 V, -40 C)
+     - 0.913
+     - 0.882
      - 0.970
-     - 0.937
    * - typ (1.20 V, 25 C)
+     - 1.387
+     - 1.333
      - 1.404
-     - 1.353
    * - slow (1.08 V, 125 C)
+     - 2.232
+     - 2.134
      - 2.147
-     - 2.065
+
+Each view session warns that ``write_timing_model`` leaves out path
+exceptions with ``-to``. In these constraints those are the bounds of the
+clock crossings, and leaving one out can only make a view tighter than the
+block. We did not check which arcs of the views, if any, it touches.
 
 IR drop
 -------
@@ -110,10 +125,10 @@ The sign-off's static analysis, with ideal supplies at the TopMetal1 pins
 and the power of the testbench's workload. Both databases read the same::
 
    Net              : VDD                     Net              : VSS
-   Total power      : 7.18e-02 W              Total power      : 7.18e-02 W
+   Total power      : 7.28e-02 W              Total power      : 7.28e-02 W
    Supply voltage   : 1.20e+00 V              Supply voltage   : 1.20e+00 V
-   Average IR drop  : 4.13e-04 V              Average IR drop  : 4.16e-04 V
-   Worstcase IR drop: 1.31e-03 V              Worstcase IR drop: 1.24e-03 V
+   Average IR drop  : 4.20e-04 V              Average IR drop  : 4.23e-04 V
+   Worstcase IR drop: 1.35e-03 V              Worstcase IR drop: 1.26e-03 V
    Percentage drop  : 0.11 %                  Percentage drop  : 0.10 %
 
 Against the 3% limit, 2.89% of the rail is left to the chip grid above the
