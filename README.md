@@ -15,9 +15,9 @@ in the west with its two channels, the grid-metric row on the north edge, the
 tracker memory on the south edge, the lanes in stripes in the east region and
 the register block, writer and sequencer in the north-west.
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0 of the block. Two databases are delivered, and both are
+This is release 1.1 of the block. Two databases are delivered, and both are
 signed off:
 
 - the base, with the prediction port on the east edge at 3.5 ns budgets,
@@ -26,35 +26,54 @@ signed off:
   pending the demodulator owner's approval of revision B of the top
   floorplan.
 
-`make signoff` on a clean clone of commit 77f69f6 rebuilt both databases
+Every step reads one cell library, the kit's own Liberty in `libs.ref`
+(standard cells revision 0.1.4, with the SRAM views beside them), from
+synthesis through the layout flow and the hand-off views to the sign-off.
+`make signoff` on a clean clone of commit 224d290 rebuilt both databases
 from the committed files and the sign-off command gave SIGNOFF PASS for
 `hematite_acq` and for `hematite_acq_eco`, with every project script passing
-(run F3, `runs/fixed_outline.rst` and `runs/revision_b.rst`).
+(run L1, `runs/one_library.rst`).
 
-The release commit is 378ff52. `make release` on it passed the sign-off's
-release bars on both configurations (run RL1, `runs/release.rst`), with
-the databases of F3, since no stage input changed between the two commits.
-Later commits change only the documents.
+`make release` on the release commit runs the sign-off's release bars on
+both configurations with the databases of L1, since no stage input changes
+after commit 224d290; `runs/release.rst` records it.
+
+Release 1.0 (commit 378ff52, run F3) is the previous release and still
+builds from its own commit. Release 1.1 changes no RTL, layout script or
+constraint of the flow, and both databases are bit for bit those of release
+1.0. What changed:
+
+- The sign-off reads the kit's cell and SRAM Liberty for every corner,
+  where release 1.0 took the layout platform's copy (cell revision 0.1.3).
+  The newer library is slower, so setup fell from +0.666 ns to +0.368 ns on
+  the base and from +0.264 ns to +0.123 ns on revision B, and hold from
+  +0.109 ns to +0.092 ns. Power rose from 71.8 mW to 72.8 mW.
+- The hand-off views are written on the sign-off's parasitics of each corner,
+  and the hand-off carries the sign-off's SPEF and timing reports, so the
+  views and the signed figures agree.
+- The shift-mode reset exception is split into clear pins and data pins,
+  each with its own reason. The specification lists every exception with its
+  endpoint count, and `make exception-endpoints` lists the endpoints.
 
 ## Targets and results
 
-Figures come from run F3 (commit 77f69f6). Port slack comes from the
-project's port-path session on the sign-off's parasitics, at the slow
-corner. The clock rows come from the project's clock report on the layout
+Figures come from run L1 (commit 224d290). Port slack comes from the
+project's port-path session on the sign-off's parasitics and library, at the
+slow corner. The clock rows come from the project's clock report on the layout
 flow's parasitics, and the rest from the sign-off command unless the row
 says otherwise. `runs/index.rst` lists every run.
 
 | Target | Specification | Base | Revision B |
 |---|---|---|---|
-| Setup, every mode and corner | no violation | +0.666 ns (func, slow); shift +4.804 ns | +0.264 ns (func, slow, `pred_ready` at 4.35 ns); shift +4.804 ns |
-| Hold, every mode and corner | no violation | +0.109 ns (fast) | +0.109 ns (fast) |
+| Setup, every mode and corner | no violation | +0.368 ns (func, slow); shift +4.666 ns | +0.123 ns (func, slow, `pred_ready` at 4.35 ns); shift +4.666 ns |
+| Hold, every mode and corner | no violation | +0.092 ns (fast) | +0.092 ns (fast) |
 | Sample stream input delay | 10.0 ns | +12.685 ns | +12.685 ns |
 | AXI4-Lite input and output delay | 7.8 ns | +2.335 ns in, +7.255 ns out | +2.335 ns in, +7.255 ns out |
 | Prediction port input and output delay | 3.5 ns (base), 4.35 ns (revision B) | +0.952 ns in, +3.847 ns out | +0.125 ns in, +2.972 ns out |
 | Clock insertion | 3.0 ns or less | 1.721 ns latest arrival (axi_clk, slow), clock report | unchanged tree, same figure |
 | Clock skew per domain | 0.6 ns or less | 0.230 ns core_clk, 0.164 ns smp_clk, 0.095 ns axi_clk (slow), clock report | unchanged tree, same figure |
 | core_clk and axi_clk mean insertion | within 0.15 ns | 0.084 / 0.004 / 0.055 ns (slow / typ / fast), clock report | unchanged tree, same figure |
-| Static IR drop per rail | 3% or less (2% in the block) | 0.11% VDD, 0.10% VSS at 71.8 mW | 0.11% VDD, 0.10% VSS at 71.8 mW |
+| Static IR drop per rail | 3% or less (2% in the block) | 0.11% VDD, 0.10% VSS at 72.8 mW | 0.11% VDD, 0.10% VSS at 72.8 mW |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no wire above Metal5, TopMetal2 empty | same |
 | Outline, fixed at RTL freeze | 1.6:1, die_area_um2 4,781,000 to 4,782,500 | die 2,756.16 x 1,735.02 um, 4,781,993 um2 | same outline |
 | Utilization | 56% on the routed design | 55.87%, routed-area script | 55.87% |
@@ -88,9 +107,12 @@ Closed:
 - Revision B as a script on the routed base (`eco/`), with its own sign-off
   configuration, the project's disturbance and clock-tree measurement and
   the equivalence proof against the base.
-- Whole sign-off of both databases: SIGNOFF PASS (run F3).
-- Release bars of both databases: SIGNOFF PASS with `--release` (run RL1,
+- Whole sign-off of both databases on the kit's own library: SIGNOFF PASS
+  (run L1).
+- Release bars of release 1.0: SIGNOFF PASS with `--release` (run RL1,
   commit 378ff52).
+- Timing exceptions listed with their reasons and endpoint counts in the
+  specification, Sign-off.
 
 Open:
 
@@ -98,17 +120,11 @@ Open:
   them (`runs/mutants.rst`).
 - The placed size is 48,766 cells against the plan's "about 31,000"; no
   LANES value reaches it without cutting function.
-- The sign-off times with the cell Liberty in the layout flow's platform
-  (revision 0.1.3), while the layout flow, the views and the project's
-  timing scripts read the kit's own (revision 0.1.4). Timed again on 0.1.4
-  (run X1, `runs/liberty_revision.rst`), both databases still pass slack,
-  clocks and electrical, with setup +0.368 ns (base) and +0.123 ns
-  (revision B) and hold +0.092 ns. The recorded sign-off stays on 0.1.3.
 
 Not run or not judged by any run:
 
 - The density rules, because no metal or active fill is drawn. The release
-  run checked the kit's main DRC rules only; the extra rules passed in F3.
+  run checked the kit's main DRC rules only; the extra rules passed in L1.
 - The drop of the chip grid above the block (the sign-off holds the supply
   pins ideal), and glitch power.
 - 353 of 34,166 compare points of the sign-off's rtl check rest on 20,000
@@ -127,10 +143,11 @@ checks need the routed base, so they run in `make signoff`.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | on a clean work tree, rebuilds the base and revision B, runs the whole sign-off of both side by side and the project's scripts for both (clock report, clock offset, port paths, scan shift, floorplan, routed area, reset state, the revision B measurement and equivalence); about 70 minutes |
+| `make signoff` | on a clean work tree, rebuilds the base and revision B, runs the whole sign-off of both side by side and the project's scripts for both (clock report, clock offset, port paths, exception endpoints, scan shift, floorplan, routed area, reset state, the revision B measurement and equivalence); about 70 minutes |
 | `make release` | the sign-off's release bars on both databases |
 | `make eco` | revision B from the base's final database |
-| `make handoff` | one folder per database with GDS, LEF, Liberty and SPEF per corner, netlist, SDC, pin order, timing and IR reports |
+| `make handoff` | one folder per database with GDS, LEF, netlist, SDC, pin order, and per corner the sign-off's SPEF, a Liberty view written on it, and the sign-off's timing and IR reports |
+| `make exception-endpoints` | every endpoint behind the reset and crossing exceptions of both modes, by pin and register group |
 | `make pictures` | the layout pictures in `doc/`, drawn offscreen from both final databases |
 | `make synth`, `place`, `cts`, `route`, `finish` | the base flow stage by stage |
 
