@@ -235,7 +235,10 @@ The next hold paths are a second hop in the metric unit (+0.097 ns) and a
 chain hop between lanes 2 and 1 (+0.098 ns).
 
 Port interfaces, from ``make port-paths`` in L1 on the sign-off's parasitics
-(the prediction budgets are 3.5 ns on the base and 4.35 ns on revision B):
+and library. The sample stream and AXI4-Lite rows hold for both databases,
+and the prediction budgets are 3.5 ns on the base and 4.35 ns on revision B.
+The sign-off's own report of revision B reads +0.123 ns on ``pred_ready``,
+2 ps below this session:
 
 .. list-table::
    :header-rows: 1
