@@ -306,3 +306,13 @@ Thinnest margins
   add margin without touching the tree.
 
 None of the three fails, so no repair was made.
+
+Project scripts added
+---------------------
+
+``scripts/exception_endpoints.tcl`` (``make exception-endpoints``) and
+``scripts/handoff_views.tcl`` (``make handoff``) are reports. Each was seen
+to fail on a bad input in L1's work folder: the first, given an empty
+constraint file, stopped with "no path for from the reset pins in func"
+(exit 1), and the second, given a missing SPEF, stopped with STA-1640
+(exit 1), which fails the hand-off.
