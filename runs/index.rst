@@ -152,3 +152,25 @@ ideal clocks before the tree. Area is the standard-cell area without fill.
      - 0, both
      - 48,766 cells, 1.000 mm2, 55.87%
      - one_library, handoff
+   * - RL2 release bars
+     - a89aea9 (databases of L1)
+     - 3
+     - release sign-off of both, SIGNOFF PASS
+     - +0.368 base, +0.123 revision B (sign-off)
+     - 0
+     - +0.092 (fast), both
+     - 0
+     - 0, both (main rules)
+     - 48,766 cells, 1.000 mm2, 55.87%
+     - release
+   * - B10 release 1.0 rebuilt
+     - 378ff52 (clean clone)
+     - 3
+     - GDS of both databases, no sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - same DEF and netlist as L1
+     - release

@@ -1,5 +1,44 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+RL2 is ``make release`` on commit a89aea9, run in the work folder of run L1
+after that commit was pulled. ``make finish eco`` found every stage up to
+date, because no input of any stage changed after commit 224d290, so the
+databases of L1 were taken as built. The sign-off then ran with
+``--release`` on both configurations, side by side, in 20 minutes (19:50 to
+20:10), on the kit's own cell and SRAM Liberty.
+
+::
+
+   --- release.log, commit a89aea9
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record      18 of 18 items passed, 0 s
+   SIGNOFF PASS hematite_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   --- release_eco.log, commit a89aea9
+   PASS  frozen       9 of 9 items passed, 437 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record      18 of 18 items passed, 0 s
+   SIGNOFF PASS hematite_acq_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check held each main figure within 2% of ``runs/signoff.csv``
+as L1 wrote it (setup +0.368 ns base and +0.123 ns revision B, hold
++0.092 ns, 72.8 mW, 18 exceptions and 21,176 excepted endpoints). As for
+release 1.0, the DRC ran the kit's main rules only, and the extra rules
+stand on L1, where they passed on both databases. The mutant survivors 1, 9,
+11 and 26 are listed as before.
+
+Release 1.0 still builds from its own commit. ``make finish eco`` on a clean
+clone of 378ff52 (run B10, 19:42 to 19:54) gave the same synthesized
+netlist and the same base and revision B ``final.def`` as L1, byte for
+byte. The GDS files differ only in their time stamps: KLayout's layout
+comparison found the same 531 and 530 cells with the same shapes, and it
+reported a difference when given the base against revision B.
+
 Release 1.0
-===========
+-----------
 
 RL1 is ``make release`` on commit 378ff52, run in the work folder of run F3
 after that commit was checked out. The databases of F3 were taken as built,

@@ -34,12 +34,14 @@ from the committed files and the sign-off command gave SIGNOFF PASS for
 `hematite_acq` and for `hematite_acq_eco`, with every project script passing
 (run L1, `runs/one_library.rst`).
 
-`make release` on the release commit runs the sign-off's release bars on
-both configurations with the databases of L1, since no stage input changes
-after commit 224d290; `runs/release.rst` records it.
+The release commit is a89aea9. `make release` on it passed the sign-off's
+release bars on both configurations (run RL2, `runs/release.rst`), with the
+databases of L1, since no stage input changed between the two commits.
+Later commits change only the documents.
 
-Release 1.0 (commit 378ff52, run F3) is the previous release and still
-builds from its own commit. Release 1.1 changes no RTL, layout script or
+Release 1.0 (commit 378ff52, runs F3 and RL1) is the previous release.
+`make finish eco` on a clean clone of 378ff52 still gives both databases
+with the same DEF as release 1.1 (run B10). Release 1.1 changes no RTL, layout script or
 constraint of the flow, and both databases are bit for bit those of release
 1.0. What changed:
 
@@ -109,8 +111,8 @@ Closed:
   the equivalence proof against the base.
 - Whole sign-off of both databases on the kit's own library: SIGNOFF PASS
   (run L1).
-- Release bars of release 1.0: SIGNOFF PASS with `--release` (run RL1,
-  commit 378ff52).
+- Release bars of both databases: SIGNOFF PASS with `--release` (run RL2,
+  commit a89aea9). Release 1.0 passed them in run RL1 on commit 378ff52.
 - Timing exceptions listed with their reasons and endpoint counts in the
   specification, Sign-off.
 
@@ -138,7 +140,7 @@ The test command is `make check`; CI runs it through `.ci/run`. It runs the
 sign-off command's lock, design, bench, coverage and mutants checks, then
 synthesis and placement, both equivalence proofs, the early sign-off on the
 placed DEF and the floorplan check with its bad cases, and ends with a
-`N passed, N failed` line. It takes about nine minutes. The revision B
+`N passed, N failed` line. It took 463 s on a clean clone of c004951. The revision B
 checks need the routed base, so they run in `make signoff`.
 
 | Target | What it does |
@@ -174,7 +176,7 @@ inputs changes.
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | layout flow scripts and their make includes |
 | `eco/` | revision B: constraint patch, ECO scripts and make include |
-| `scripts/` | project checks: floorplan, revision B, clock report and offset, port paths, pictures, CI steps |
+| `scripts/` | project checks: floorplan, revision B, clock report and offset, port paths, exception endpoints, hand-off views, pictures, CI steps |
 | `signoff/` | sign-off configurations of both databases and the specification's limits |
 | `doc/` | specification, interface, integration notes, design review, pin orders |
 | `runs/` | run table and records |
