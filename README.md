@@ -140,8 +140,8 @@ The test command is `make check`; CI runs it through `.ci/run`. It runs the
 sign-off command's lock, design, bench, coverage and mutants checks, then
 synthesis and placement, both equivalence proofs, the early sign-off on the
 placed DEF and the floorplan check with its bad cases, and ends with a
-`N passed, N failed` line. It took 463 s on a clean clone of c004951. The revision B
-checks need the routed base, so they run in `make signoff`.
+`N passed, N failed` line. It took 463 s on a clean clone of c004951. The
+revision B checks need the routed base, so they run in `make signoff`.
 
 | Target | What it does |
 |---|---|
