@@ -133,6 +133,8 @@ Not run or not judged by any run:
   random cycles rather than a proof (the lanes' squarer and adder registers).
 - The inside of the SRAM macros, which the kit gives as abstracts.
 - The shift mode was timed but not searched for crossings.
+- The view writer leaves out path exceptions with `-to`, which can only make
+  the hand-off views tighter; which arcs that touches was not checked.
 
 ## Building and testing
 
