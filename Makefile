@@ -40,7 +40,7 @@ synth: $(SYNTH_NETLIST)
 # FLOORPLAN
 LAYOUT_DIR := $(BUILD)/layout
 FLOORPLAN_DB := $(LAYOUT_DIR)/floorplan.odb
-FLOORPLAN_SCRIPTS = flow/config.tcl flow/load.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+FLOORPLAN_SCRIPTS = flow/config.tcl flow/load.tcl flow/floorplan.tcl flow/spares.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 STAMP_INPUTS_floorplan = $(SYNTH_NETLIST) constraints/func.sdc $(FLOORPLAN_SCRIPTS)
 STAMP_COMMAND_floorplan = $(LAYOUT_COMMAND) flow/floorplan.tcl
 $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST)

@@ -60,6 +60,19 @@ set mouth_column_width 150.0          ;# bank mux, between the bank and the lane
 set metric_band_height 150.0          ;# metric unit and tracker, under the grid row
 set prediction_corner 250.0           ;# prediction stage, north-east corner
 
+# SPARE CELLS
+# About 100 um2 a cluster. The count is set from the routed utilization, which
+# must stay at or under 56% at the fixed outline (specification, Spare cells).
+set spare_cells {
+  sg13g2_inv_2 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_nand4_1 1
+  sg13g2_nor4_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_buf_2 1
+}
+set spare_tie_cell sg13g2_tielo
+set spare_clusters {north_west 14 tracker 8 prediction 6 lane_0 4 lane_1 4 lane_2 4}
+set spare_inset 30.0                  ;# from each region's edges
+set spare_macro_clearance 25.0        ;# keeps clusters out of SRAM pin rows
+set spare_strap_margin 1.0            ;# beside each TopMetal1 strap
+
 # PINS
 set pin_layer_east_west Metal3
 set pin_layer_north_south Metal2

@@ -219,6 +219,7 @@ source $flow_dir/pins.tcl
 swap_scan_flops
 
 source $flow_dir/pdn.tcl
+source $flow_dir/spares.tcl
 
 write_db $build_dir/floorplan.odb
 write_def $build_dir/floorplan.def

@@ -84,9 +84,9 @@ def read_def(path, keep_wiring=False):
     for match in re.finditer(
             r"- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (PLACED|FIXED|COVER|FIRM) \( (-?\d+) (-?\d+) \) (\w+)",
             section("COMPONENTS")):
-        name, master, _, x, y, orient = match.groups()
+        name, master, status, x, y, orient = match.groups()
         components[name] = {"master": master, "x": int(x) / units, "y": int(y) / units,
-                            "orient": orient}
+                            "orient": orient, "status": status}
     unplaced = len(re.findall(r"^\s*- \S+ \S+ ;", section("COMPONENTS"), re.M))
     declared = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
     if declared is None or int(declared.group(1)) != len(components) + unplaced:
@@ -252,6 +252,8 @@ def main():
     parser.add_argument("--lef", nargs="*")
     parser.add_argument("--prediction-edge", choices=("east", "north"), default="east",
                         help="edge of the prediction ports: east in the base, north in revision B")
+    parser.add_argument("--spares-used", default="",
+                        help="file listing the spare cells that a metal fix has connected, one a line")
     args = parser.parse_args()
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     lefs = args.lef or ([os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
@@ -456,6 +458,79 @@ def main():
                          f"({box[2]:.0f}, {box[3]:.0f}) {strays[:2]}")
     else:
         report.check("units in place", False, "bank, grid row or tracker memory missing, so no region to check")
+
+    # SPARE CELLS
+    # Clusters of the configured cells, fixed in one row each, away from the
+    # channels, the mouth column and the macros' pin rows, with every input of
+    # an unused spare on its cluster's tie net and every output open.
+    spares = {n: c for n, c in components.items() if n.startswith("spare_")}
+    used = set()
+    if args.spares_used:
+        used = {line.strip() for line in open(args.spares_used) if line.strip() and not line.startswith("#")}
+    cluster_cells = [config["spare_tie_cell"]]
+    for master, count in zip(config["spare_cells"][0::2], config["spare_cells"][1::2]):
+        cluster_cells += [master] * int(count)
+    wanted_clusters = sum(int(count) for count in config["spare_clusters"][1::2])
+    clusters = defaultdict(list)
+    for name, c in spares.items():
+        found = re.match(r"spare_(\d+)_", name)
+        clusters[found.group(1) if found else name].append(name)
+    bad_content = [k for k, names in clusters.items()
+                   if sorted(components[n]["master"] for n in names) != sorted(cluster_cells)]
+    report.check("spare clusters", len(clusters) == wanted_clusters and not bad_content,
+                 f"{len(clusters)} clusters of {len(spares)} cells, {wanted_clusters} configured of "
+                 f"{len(cluster_cells)} cells, {len(bad_content)} with other contents {sorted(bad_content)[:3]}")
+    loose = [n for n, c in spares.items() if c["status"] != "FIXED"]
+    split = [k for k, names in clusters.items() if len({components[n]["y"] for n in names}) != 1]
+    report.check("spares fixed", spares and not loose and not split,
+                 f"{len(loose)} not fixed {loose[:3]}, {len(split)} clusters over several rows {split[:3]}")
+
+    def spare_box(names):
+        return (min(components[n]["x"] for n in names), min(components[n]["y"] for n in names),
+                max(components[n]["x"] + masters[components[n]["master"]]["width"] for n in names),
+                max(components[n]["y"] + masters[components[n]["master"]]["height"] for n in names))
+
+    cluster_boxes = {k: spare_box(names) for k, names in clusters.items()}
+    macro_boxes = [c["box"] for c in macros.values()]
+    clearance = float(config["spare_macro_clearance"])
+    near_macro = [k for k, b in cluster_boxes.items()
+                  if any(box_overlap(b, (m[0] - clearance, m[1] - clearance, m[2] + clearance, m[3] + clearance))
+                         for m in macro_boxes)]
+    report.check("spares clear of SRAM pin rows", cluster_boxes and not near_macro,
+                 f"{len(near_macro)} clusters within {clearance:.0f} um of a macro {sorted(near_macro)[:3]}")
+    if len(bank) == 8:
+        bank_box = (min(c["box"][0] for c in bank), min(c["box"][1] for c in bank),
+                    max(c["box"][2] for c in bank), max(c["box"][3] for c in bank))
+        mouth_column = (bank_box[2], bank_box[1], bank_box[2] + float(config["halo_other_side"])
+                        + float(config["mouth_column_width"]), bank_box[3])
+        in_mouths = [k for k, b in cluster_boxes.items() if box_overlap(b, bank_box) or box_overlap(b, mouth_column)]
+        report.check("spares out of channels and mouths", not in_mouths,
+                     f"{len(in_mouths)} clusters in the bank, its channels or the mouth column {sorted(in_mouths)[:3]}")
+    else:
+        report.check("spares out of channels and mouths", False, "no bank of eight to check")
+    corner_size = float(config["prediction_corner"])
+    prediction_box = (core[2] - corner_size, core[3] - corner_size, core[2], core[3])
+    at_corner = [k for k, b in cluster_boxes.items()
+                 if b[0] >= prediction_box[0] and b[1] >= prediction_box[1]]
+    report.check("spares at the prediction corner", len(at_corner) >= 3,
+                 f"{len(at_corner)} clusters, at least 3 wanted")
+    tie_faults = []
+    for k, names in clusters.items():
+        ties = [n for n in names if components[n]["master"] == config["spare_tie_cell"]]
+        tie_net = netlist.net_of.get((ties[0], "L_LO")) if ties else None
+        for n in names:
+            master = masters[components[n]["master"]]
+            for pin, direction in master["pins"].items():
+                net = netlist.net_of.get((n, pin))
+                if direction == "INOUT" or pin in ("VDD", "VSS"):
+                    continue
+                if direction == "OUTPUT" and n not in ties and net is not None and n not in used:
+                    tie_faults.append(f"{n}/{pin} drives {net}")
+                if direction == "INPUT" and n not in used and (tie_net is None or net != tie_net):
+                    tie_faults.append(f"{n}/{pin} on {net}")
+    report.check("spares tied low", spares and not tie_faults,
+                 f"{len(spares) - len(used & set(spares))} unused spares, {len(used)} used, "
+                 f"{len(tie_faults)} faults {tie_faults[:3]}")
 
     # PINS
     pins = layout["pins"]
