@@ -14,6 +14,7 @@ CLOCK_BUFFERS = ("sg13g2_buf", "sg13g2_inv", "sg13g2_clkbuf", "sg13g2_clkinv")
 CLOCK_GATES = ("sg13g2_slgcp_1", "sg13g2_lgcp_1")
 SRAM_PREFIX = "RM_IHPSG13_"
 SRAM_CLOCK_PINS = ("A_CLK", "B_CLK")
+DIODE = "sg13g2_antennanp"      # antenna repair may put one on a clock net
 TRACE_DEPTH = 64
 
 # DISTURBANCE
@@ -32,6 +33,7 @@ class ClockNetwork:
         self.cells = {}
         self.sinks = Counter()
         self.other_loads = []
+        self.diodes = []
         for port in CLOCK_PORTS:
             if ("PIN", port) not in netlist.net_of:
                 raise ValueError(f"clock port {port} is on no net")
@@ -50,6 +52,8 @@ class ClockNetwork:
                         stack.extend(self.output_nets(inst))
                     elif self.is_sink(inst, pin):
                         self.sinks[port] += 1
+                    elif self.components[inst]["master"] == DIODE:
+                        self.diodes.append(inst)
                     elif self.passes(inst):
                         self.cells[inst] = (port, "buffer")
                         stack.extend(self.output_nets(inst))
@@ -69,7 +73,8 @@ class ClockNetwork:
     def clock_only(self, net, depth=0):
         loads = self.netlist.loads[net]
         return depth < TRACE_DEPTH and bool(loads) and all(
-            inst != "PIN" and (self.is_sink(inst, pin) or (self.netlist.is_passing(inst) and all(
+            inst != "PIN" and (self.is_sink(inst, pin) or self.components[inst]["master"] == DIODE
+                               or (self.netlist.is_passing(inst) and all(
                 self.clock_only(n, depth + 1) for n in self.output_nets(inst))))
             for inst, pin in loads)
 
@@ -200,7 +205,8 @@ def main():
                      f"{len(clock.nets)} nets traced from {', '.join(CLOCK_PORTS)}, {len(marked)} marked as clock, "
                      f"{len(untraced)} marked but not traced {untraced[:3]}, "
                      f"{len(set(clock.nets) - marked)} traced but not marked, "
-                     f"{len(clock.other_loads)} loads that are no clock pin {clock.other_loads[:3]}")
+                     f"{len(clock.other_loads)} loads that are no clock pin {clock.other_loads[:3]}, "
+                     f"{len(clock.diodes)} antenna diodes")
 
     # CLOCK CELLS
     base_cells = base["components"]

@@ -20,6 +20,8 @@ KINDS = [
 
 
 def kind_of(name, master):
+    if name.startswith("spare_"):
+        return "spare"
     if master.startswith("sg13g2_antenna"):
         return "antenna"
     if master.startswith("sg13g2_tie"):
@@ -107,7 +109,11 @@ def main():
         print(f"FIGURE {name} {value:.2f}")
     for kind, (count, area) in sorted(by_kind.items()):
         print(f"CELLS {kind} {count} {area:.0f}")
-    return 0
+    # Spare cells count in the utilization, because they take their sites.
+    passed = utilization <= UTILIZATION_TARGET + 1e-9
+    print(f"{'PASS' if passed else 'FAIL'} routed utilization {100 * utilization:.3f}%, "
+          f"{100 * UTILIZATION_TARGET:.0f}% allowed")
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":
