@@ -121,3 +121,5 @@ clean:
 include flow/backend.mk
 include flow/checks.mk
 include eco/eco.mk
+include eco/mf1.mk
+include eco/mf1_bench.mk

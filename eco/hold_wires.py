@@ -154,9 +154,38 @@ def splice(args):
     print(f"SPLICE {filled} nets take their new wiring, {len(merged) - filled} keep the base's or have none")
 
 
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+NEIGHBOURHOOD_UM = 3.0          # around a violation between opened nets
+VIOLATION = re.compile(r"violation type: (.*?)\n\s*srcs: (.*?)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - "
+                       r"\(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
+
+
+def statement_boxes(statements):
+    """Layer and bounding box of each routing statement; a via counts on both of its layers."""
+    boxes = []
+    for statement in statements:
+        layer = statement.split()[0]
+        points = [(int(x), y) for x, y in re.findall(r"\( (-?\d+) (-?\d+|\*) \)", statement)]
+        if not points or layer not in LAYERS:
+            raise ValueError(f"unread routing statement {statement}")
+        xs = [x for x, _ in points]
+        ys = [int(points[0][1]) if y == "*" else int(y) for _, y in points]
+        patch = PATCH.match(statement)
+        if patch:
+            x, y, *box = (int(v) for v in patch.groups()[1:])
+            xs, ys = [x + box[0], x + box[2]], [y + box[1], y + box[3]]
+        boxes.append((layer, min(xs), min(ys), max(xs), max(ys)))
+        if VIA.match(statement) and LAYERS.index(layer) + 1 < len(LAYERS):
+            boxes.append((LAYERS[LAYERS.index(layer) + 1], min(xs), min(ys), max(xs), max(ys)))
+    return boxes
+
+
 def release(args):
     """Adds the held nets that the route left in violation to the release list.
-    A clock net is never released, because the clock wiring is frozen."""
+    Where a violation lies between opened nets only, the held nets with wiring
+    on its layer or the next ones near it are released, since they close the
+    way to the pins there. A clock net is never released, because the clock
+    wiring is frozen."""
     clock_nets = {net_name(entry) for entry in split_def(open(args.eco_def).read(), "NETS")[1]
                   if "+ USE CLOCK" in routing_of(entry)[0]}
     report = open(args.report).read()
@@ -167,12 +196,30 @@ def release(args):
     frozen = sorted(named & clock_nets)
     if frozen:
         raise ValueError(f"violations on frozen clock nets {frozen[:5]}")
-    opened = {net_name(entry) for entry in split_def(open(args.eco_def).read(), "NETS")[1]
-              if not routing_of(entry)[1]}
-    added = sorted(named - released - opened)
+    entries = split_def(open(args.eco_def).read(), "NETS")[1]
+    opened = {net_name(entry) for entry in entries if not routing_of(entry)[1]}
+    blocking = set()
+    crowded = []
+    for kind, sources, *box, layer in VIOLATION.findall(report):
+        if set(re.findall(r"net:(\S+)", sources)) <= opened | released:
+            crowded.append((LAYERS.index(layer), *(round(float(v) * 1000) for v in box)))
+    margin = round(NEIGHBOURHOOD_UM * 1000)
+    if crowded:
+        for entry in entries:
+            name = net_name(entry)
+            if name in clock_nets or name in opened or name in released:
+                continue
+            for layer, x1, y1, x2, y2 in statement_boxes(routing_of(entry)[1]):
+                if any(abs(LAYERS.index(layer) - level) <= 1 and x1 <= bx2 + margin and x2 >= bx1 - margin
+                       and y1 <= by2 + margin and y2 >= by1 - margin for level, bx1, by1, bx2, by2 in crowded):
+                    blocking.add(name)
+                    break
+    added = sorted((named | blocking) - released - opened)
     with open(args.release, "w") as out:
         out.write("".join(f"{name}\n" for name in sorted(released | set(added))))
     print(f"RELEASE {len(added)} more held nets to route again: {added[:10]}")
+    if not added:
+        sys.exit("RELEASE no held net is left to release, so another round would repeat this one")
 
 
 def main():

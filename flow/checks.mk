@@ -1,4 +1,4 @@
-.PHONY: scan-shift reset-state routed-area clock-offset port-paths exception-endpoints signoff release
+.PHONY: scan-shift reset-state routed-area routed-area-cases clock-offset port-paths exception-endpoints signoff release
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_TIMEOUT := 900
@@ -45,6 +45,17 @@ reset-state:
 routed-area: $(FINAL_DEF)
 	python3 scripts/routed_area.py $(FINAL_DEF)
 
+# The final DEF with its die 100 um narrower must fail the utilization.
+routed-area-cases: $(FINAL_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	awk '/^DIEAREA / { $$7 = $$7 - 100000 } { print }' $(FINAL_DEF) > $(CHECKS_DIR)/narrow_die.def
+	@python3 scripts/routed_area.py $(CHECKS_DIR)/narrow_die.def > $(CHECKS_DIR)/narrow_die.log; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL routed utilization' $(CHECKS_DIR)/narrow_die.log; then \
+	  grep '^FAIL' $(CHECKS_DIR)/narrow_die.log; echo "PASS the narrowed die fails the utilization"; \
+	else \
+	  echo "FAIL the narrowed die gave exit $$status without a utilization failure"; exit 1; \
+	fi
+
 # CLOCK OFFSET
 # Slack between core_clk and axi_clk at each corner on the sign-off's own
 # extracted parasitics, and the offset of axi_clk at the pins that it allows.
@@ -81,14 +92,14 @@ exception-endpoints: $(FINAL_GDS)
 
 # SIGN-OFF
 # The sign-off runs only on a work tree equal to its last commit and builds
-# every stage again, the base and then revision B, so that nothing from an
-# earlier run or an uncommitted edit reaches the verdicts. The two
-# configurations are signed off side by side. Only SIGNOFF PASS passes a
-# sign-off step, because OPEN still has misses on the pending list.
+# every stage again, the base, revision B and metal fix 1 on each, so that
+# nothing from an earlier run or an uncommitted edit reaches the verdicts.
+# The four configurations are signed off side by side. Only SIGNOFF PASS
+# passes a sign-off step, because OPEN still has misses on the pending list.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
-SIGNOFF_JOBS := 7
+SIGNOFF_JOBS := 4
 VERDICTS := $(CHECKS_DIR)/verdicts.txt
 
 # Named apart from MAKE so that make -n lists the steps instead of running them.
@@ -97,7 +108,7 @@ STEP_MAKE = $(MAKE) --no-print-directory
 signoff:
 	@git diff --quiet HEAD && test -z "$$(git status --porcelain)" || \
 	  { git status --short; echo "FAIL the work tree differs from commit $$(git rev-parse --short HEAD)"; exit 1; }
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIVALENCE_DIR) $(ECO_DIR) $(STAMPS) $(CHECKS_DIR)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIVALENCE_DIR) $(ECO_DIR) $(MF1_DIR) $(STAMPS) $(CHECKS_DIR)
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	step() { \
@@ -111,13 +122,20 @@ signoff:
 	}; \
 	step build $(STEP_MAKE) finish; \
 	if [ $$status -eq 0 ]; then step eco-build $(STEP_MAKE) eco; fi; \
+	if [ $$status -eq 0 ]; then step mf1-build $(STEP_MAKE) mf1 mf1-synth; fi; \
 	if [ $$status -eq 0 ]; then \
-	  echo "=== sign-off of the base and of revision B"; start=$$(date +%s); \
+	  echo "=== sign-off of the base, revision B and metal fix 1 on each"; start=$$(date +%s); \
 	  signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(CHECKS_DIR)/signoff.log 2>&1 & \
 	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > $(CHECKS_DIR)/signoff_eco.log 2>&1 & \
+	  signoff run $(MF1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(MF1_SIGNOFF_OUT) > $(CHECKS_DIR)/signoff_mf1.log 2>&1 & \
+	  signoff run $(ECO_MF1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_MF1_SIGNOFF_OUT) \
+	    > $(CHECKS_DIR)/signoff_eco_mf1.log 2>&1 & \
 	  wait; \
-	  for log in signoff.log signoff_eco.log; do echo "--- $$log"; grep -E '^(PASS|FAIL|N/A|SIGNOFF) ' $(CHECKS_DIR)/$$log; done; \
-	  for pair in "sign-off signoff.log" "sign-off-eco signoff_eco.log"; do \
+	  for log in signoff.log signoff_eco.log signoff_mf1.log signoff_eco_mf1.log; do \
+	    echo "--- $$log"; grep -E '^(PASS|FAIL|N/A|SIGNOFF) ' $(CHECKS_DIR)/$$log; \
+	  done; \
+	  for pair in "sign-off signoff.log" "sign-off-eco signoff_eco.log" "sign-off-mf1 signoff_mf1.log" \
+	    "sign-off-eco-mf1 signoff_eco_mf1.log"; do \
 	    set -- $$pair; line=$$(verdict_of $$1 $(CHECKS_DIR)/$$2); \
 	    case "$$line" in PASS*) ;; *) status=1 ;; esac; \
 	    echo "$$line ($$(($$(date +%s) - start)) s)" >> $(VERDICTS); \
@@ -130,6 +148,7 @@ signoff:
 	  step floorplan $(STEP_MAKE) check-floorplan; \
 	  step floorplan-cases $(STEP_MAKE) check-floorplan-cases; \
 	  step routed-area $(STEP_MAKE) routed-area; \
+	  step routed-area-cases $(STEP_MAKE) routed-area-cases; \
 	  step eco-clock-report $(STEP_MAKE) eco-clock-report; \
 	  step eco-clock-offset $(STEP_MAKE) eco-clock-offset; \
 	  step eco-port-paths $(STEP_MAKE) eco-port-paths; \
@@ -139,12 +158,20 @@ signoff:
 	  step eco-measure $(STEP_MAKE) check-eco; \
 	  step eco-measure-cases $(STEP_MAKE) check-eco-cases; \
 	  step eco-equivalence $(STEP_MAKE) eco-equivalence; \
+	  for variant in base eco; do \
+	    for check in $(MF1_CHECKS); do step mf1-$$variant-$$check $(STEP_MAKE) mf1-$$variant-$$check; done; \
+	  done; \
 	else \
-	  for name in sign-off sign-off-eco clock-report clock-offset port-paths exception-endpoints scan-shift floorplan floorplan-cases routed-area \
-	    eco-clock-report eco-clock-offset eco-port-paths eco-scan-shift eco-floorplan eco-routed-area eco-measure eco-measure-cases \
-	    eco-equivalence; do echo "FAIL $$name (not run: no final database)" >> $(VERDICTS); done; \
+	  for name in sign-off sign-off-eco sign-off-mf1 sign-off-eco-mf1 clock-report clock-offset port-paths exception-endpoints \
+	    scan-shift floorplan floorplan-cases routed-area routed-area-cases eco-clock-report eco-clock-offset eco-port-paths \
+	    eco-scan-shift eco-floorplan eco-routed-area eco-measure eco-measure-cases eco-equivalence \
+	    $(foreach variant,base eco,$(addprefix mf1-$(variant)-,$(MF1_CHECKS))); do \
+	    echo "FAIL $$name (not run: no final database)" >> $(VERDICTS); \
+	  done; \
 	fi; \
 	step reset-state $(STEP_MAKE) reset-state; \
+	step mf1-saturation $(STEP_MAKE) mf1-saturation; \
+	step mf1-saturation-unpatched $(STEP_MAKE) mf1-saturation-unpatched; \
 	echo "=== VERDICTS, commit $$(git rev-parse --short HEAD)"; \
 	cat $(VERDICTS); \
 	exit $$status
@@ -157,12 +184,15 @@ RELEASE_OUT := $(BUILD)/signoff/release
 release:
 	@git diff --quiet HEAD && test -z "$$(git status --porcelain)" || \
 	  { git status --short; echo "FAIL the work tree differs from commit $$(git rev-parse --short HEAD)"; exit 1; }
-	$(STEP_MAKE) finish eco
+	$(STEP_MAKE) finish eco mf1 mf1-synth
 	@mkdir -p $(CHECKS_DIR)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/base > $(CHECKS_DIR)/release.log 2>&1 & \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/eco > $(CHECKS_DIR)/release_eco.log 2>&1 & \
+	signoff run $(MF1_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/mf1 > $(CHECKS_DIR)/release_mf1.log 2>&1 & \
+	signoff run $(ECO_MF1_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/eco_mf1 \
+	  > $(CHECKS_DIR)/release_eco_mf1.log 2>&1 & \
 	wait
-	@status=0; for log in release.log release_eco.log; do \
+	@status=0; for log in release.log release_eco.log release_mf1.log release_eco_mf1.log; do \
 	  echo "--- $$log, commit $$(git rev-parse --short HEAD)"; grep -E '^(PASS|FAIL|N/A|SIGNOFF) ' $(CHECKS_DIR)/$$log; \
 	  grep -q '^SIGNOFF PASS' $(CHECKS_DIR)/$$log || status=1; \
 	done; exit $$status

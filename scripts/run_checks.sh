@@ -33,6 +33,10 @@ step early 900 make early
 step check-floorplan 300 make check-floorplan
 step check-floorplan-cases 300 make check-floorplan-cases
 
+# METAL FIX 1
+step mf1-saturation 300 make mf1-saturation
+step mf1-saturation-unpatched 300 make mf1-saturation-unpatched
+
 printf '%s\n' "${results[@]}"
 echo "$passed passed, $failed failed"
 ((failed == 0))
