@@ -5,9 +5,11 @@ The architecture plan was reviewed before design work began, by engineers who
 had no part in it and were given only the requirements and the plan. They
 worked concrete cases through it, recomputed its budgets and reported only
 faults that they could show with a failing case (R1 to R13). A second review
-of the plan found S1 to S6. Each fix below is part of the Hematite-ACQ
-specification or the Hematite-ACQ interface. Later changes to the
-architecture get the same review and are added here.
+of the plan found S1 to S6. A third review, of the spare cells and metal fix 1,
+worked cases through the plan against the built block and found M1 to M4.
+Each fix below is part of the Hematite-ACQ specification or the Hematite-ACQ
+interface. Later changes to the architecture get the same review and are
+added here.
 
 The cover column names the run that checks each fix. Runs of the top-level
 testbench are written ``+test=NAME``, and each one named here passes in the
@@ -227,6 +229,51 @@ they come.
        flag reads 1 both before and after it.
      - ``+test=registers`` (the flag returns only together with the new
        count), ``+test=smp_reset`` (an aborted grid leaves its flag clear)
+   * - M1
+     - A spare ``sg13g2_sdfrbp_1`` with its clock tied low is a scan
+       flip-flop without a clock, and the scan stitching stops on it. Left
+       out of the chains, it still fails the floorplan check's clock and
+       chain items and the scan shift count. A metal fix could never use it
+       either, because clocking it adds a sink to the frozen clock tree.
+     - high
+     - No spare flip-flop. A cluster holds combinational cells and a tie
+       cell only.
+     - Floorplan check in CI on the placed design with the spares in,
+       its chain and cluster-content items included
+   * - M2
+     - 120 clusters of 200 um2 would add 24,000 um2 to a core of
+       4,684,962 um2 that is 55.87% used. The routed utilization would
+       become 56.39%, and the utilization check would fail on the base and on
+       revision B.
+     - high
+     - The spare area comes from the headroom below 56%. Forty clusters of
+       99.8 um2 stand where control fixes land, and the count was set from
+       the routed figure.
+     - Routed-area script on both rebuilt databases, 55.991% in run SP1. The
+       script fails above 56%, and a die 100 um narrower fails it
+       (``make routed-area-cases``).
+   * - M3
+     - The saturation at 65,535 needs 65,536 drops at one per grid, about
+       96 million core cycles, far beyond what the testbench runs, and the
+       testbench may not reach inside the design. The saturation would go
+       untested.
+     - medium
+     - A simulation of the tracker alone with ``pred_ready`` held low and a
+       peak every 64 cycles, which reads 65,534, 65,535 and 65,535. The
+       equivalence proof carries it to the netlist, and the top-level
+       testbench checks the ID and the counting below saturation.
+     - Tracker saturation simulation (CI), seen to fail on the unpatched
+       tracker at drop 65,536. Equivalence of each MF1 netlist with the
+       synthesis of the patched RTL (run SP1). ``+test=backpressure`` on the
+       patched RTL (one step and one drop event per drop).
+   * - M4
+     - The spare plan asked for clusters beside the sequencer at the channel
+       mouths and for none in a channel mouth. The sequencer is placed in
+       the north-west region.
+     - low
+     - Plan text corrected. The sequencer's clusters are in the north-west
+       region.
+     - None needed
 
 The first review also recomputed and found sound: 49,152 cycles per 96 x 4
 grid with four lanes, the 32-bit record, the macro area and core size, the
@@ -237,3 +284,14 @@ port budgets, the wiring of a 120 um channel against its tracks and about
 grids (1.71 ms) with a 5.12 ms half fill no longer applies after S1. The
 Hematite-ACQ specification, Windows and their timing, derives the deadlines
 that replace it.
+
+The third review checked and found sound the gating of the drop increment
+on the tracker side, which leaves every arc of the ``pred_ready`` path of
+revision B unchanged (the enable is the carry-in of the increment), and the
+worst hold path, which the fix does not touch. The ID change is exact,
+because no other register drives bits 8 and 9 of an ID read, and the ID
+reads the same after every reset. Under the present event rule a saturated
+drop raises no event. The script of revision B locks only placed cells, so
+the fixed spares stay where they are, and its 3% cap and its over-cap case
+still hold. The cell count of the sign-off reads the synthesized netlist,
+which has no spares.

@@ -412,9 +412,10 @@ Behind it is one skid entry. The output register loads when ``pred_ready`` is
 1 or ``pred_valid`` is 0: it then takes the skid entry (which empties) or, if
 the skid is empty, goes invalid. A new prediction goes into the skid entry. If
 the skid entry is full and is not being moved to the output register in that
-cycle, the new prediction replaces it and the drop count is incremented. The
-record on the port never changes while ``pred_valid`` is 1 and ``pred_ready``
-is 0. The tracker never waits for the port.
+cycle, the new prediction replaces it and the drop is counted in ``DROP``.
+How a drop at a count of 65,535 is counted depends on the database
+(Databases). The record on the port never changes while ``pred_valid`` is 1
+and ``pred_ready`` is 0. The tracker never waits for the port.
 
 While the core is in reset ``pred_valid`` is 0. An smp restart empties the
 skid entry but leaves the output register, which waits for ``pred_ready`` as
@@ -447,8 +448,9 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x4841_01LL
-     - [31:16] 0x4841, [15:8] version 1, [7:0] LANES
+     - 0x4841_VVLL
+     - [31:16] 0x4841, [15:8] version VV of the database (Databases),
+       [7:0] LANES
    * - 0x004
      - ``CTRL``
      - RW
@@ -532,7 +534,8 @@ Register map
      - ``DROP``
      - RO
      - 0
-     - [15:0] predictions dropped
+     - [15:0] predictions dropped. At 65,535 the count wraps or holds, by
+       database (Databases).
    * - 0x080 + 4 × c
      - ``LAST_PEAK``\ c
      - RO
@@ -626,3 +629,44 @@ pin drives its domain directly, and every clock gate is open while
 ``scan_en`` is 1. There are eight scan chains, each inside one clock domain:
 chains 0 to 5 on ``core_clk``, chain 6 on ``axi_clk`` and chain 7 on
 ``smp_clk``. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+
+Databases
+---------
+
+Four databases are built: the base, revision B, and metal fix 1 (MF1) made
+on each of them. Revision B moves the prediction pins to the north edge and
+widens their budgets, and behaves as the base at the ports and registers.
+MF1 changes the version in ``ID`` and the drop count at its maximum.
+Everything else in this note holds for all four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - ``ID``
+     - Version, ``ID`` [15:8]
+     - A drop with ``DROP`` at 65,535
+   * - Base
+     - 0x4841_01LL
+     - 1
+     - ``DROP`` wraps to 0, and the drop event is set
+   * - Revision B
+     - 0x4841_01LL
+     - 1
+     - ``DROP`` wraps to 0, and the drop event is set
+   * - MF1 on the base
+     - 0x4841_02LL
+     - 2
+     - ``DROP`` stays at 65,535, the drop is not counted and no drop event is
+       set
+   * - MF1 on revision B
+     - 0x4841_02LL
+     - 2
+     - ``DROP`` stays at 65,535, the drop is not counted and no drop event is
+       set
+
+LL is the lane count (0x03 with three lanes). In every database the dropped
+prediction is lost in the same way, replaced in the skid entry by the new
+one. Below 65,535 all four count each drop and set the event, since the
+event follows any change of the count. A testbench can tell the databases
+apart by the version and should expect the drop behaviour of that row.

@@ -88,7 +88,8 @@ east edge.
      - 2,500
 
 With four lanes the rows add up to 31,300 placed cells. Clock-tree buffers
-(about 800) and SRAM hold delay cells (about 1,400) are counted apart.
+(about 800), SRAM hold delay cells (about 1,400) and the 480 spare cells
+(Spare cells and metal fix 1) are counted apart.
 ``LANES`` is a parameter of ``acq_pkg`` with a range of 3 to 6, set to the
 value whose placed count comes nearest 31,000 cells.
 
@@ -509,10 +510,10 @@ Macro area
    784.48 x 118.78 um2 (0.0932 mm2) for the tracker memory give 1.617 mm2.
 
 Core size
-   Utilization is macro area plus standard-cell area (scan, tree, repair and
-   hold cells included, fill and tap cells excluded) over core area, on the
-   routed design. With a target utilization u of 56% and an aspect of 1.6:1,
-   long side east-west:
+   Utilization is macro area plus standard-cell area (scan, tree, repair,
+   hold and spare cells included, fill and tap cells excluded) over core
+   area, on the routed design. With a target utilization u of 56% and an
+   aspect of 1.6:1, long side east-west:
 
    .. math::
 
@@ -697,6 +698,225 @@ The output stage lies in the corner region below the new pins, so the port
 paths gain little wire. ``pred_ready`` loses 0.85 ns of budget on a path with
 0.95 ns of slack in the base, so the revision needs no repair as long as its
 wire stays short.
+
+Spare cells and metal fix 1
+---------------------------
+
+From release 1.2 on, the base layers of both databases are treated as
+released to mask making, so a later functional change is made on the metal
+and via layers only. The layout therefore carries clusters of spare cells,
+and metal fix 1 (MF1) is the first change made with them.
+
+Cluster contents
+   A cluster holds the cells of a small combinational fix and one tie cell.
+   Instances are named ``spare_NN_ROLE``, where NN is the cluster number (00
+   to 39), for example ``spare_09_nand4_0``.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Cell
+        - Count
+        - Roles
+      * - ``sg13g2_inv_2``
+        - 2
+        - ``inv_0``, ``inv_1``
+      * - ``sg13g2_nand2_1``
+        - 2
+        - ``nand2_0``, ``nand2_1``
+      * - ``sg13g2_nor2_1``
+        - 2
+        - ``nor2_0``, ``nor2_1``
+      * - ``sg13g2_nand4_1``, ``sg13g2_nor4_1``, ``sg13g2_a21oi_1``,
+          ``sg13g2_o21ai_1``, ``sg13g2_buf_2``
+        - 1 each
+        - ``nand4_0``, ``nor4_0``, ``a21oi_0``, ``o21ai_0``, ``buf_0``
+      * - ``sg13g2_tielo``
+        - 1
+        - ``tie``, driving the net ``spare_NN_low``
+
+   The tie cell holds every input of its cluster low on a net of its own, and
+   the outputs are left open. The 12 cells stand side by side in one row,
+   26.4 um long, and take 99.8 um2 by the Liberty areas.
+
+   There is no spare flip-flop. A metal fix keeps the clock tree and the scan
+   chains frozen, so a new register could be neither clocked nor chained. A
+   scan flip-flop with its clock tied low would also stop the scan stitching
+   and fail the chain checks (Design review, M1).
+
+Placement
+   The clusters are placed at the floorplan stage, after the power grid and
+   before placement. Every spare cell is fixed, and the cells and their tie
+   nets are marked dont-touch, so placement, repair, scan stitching and the
+   tree builder leave them alone. The clusters stand where control fixes are
+   likely to land:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Region
+        - Clusters
+        - Numbers
+        - Logic beside them
+      * - North-west region
+        - 14
+        - 00 to 13
+        - Register block, sequencer, capture writer
+      * - Tracker band
+        - 8
+        - 14 to 21
+        - Tracker
+      * - Prediction corner
+        - 6
+        - 22 to 27
+        - Prediction output stage
+      * - Lane stripes
+        - 4 in each of three
+        - 28 to 39
+        - Lanes
+
+   In each placement region the clusters stand on an even grid, inset 30 um
+   from the region's edges, with these rules:
+
+   * at least 25 um from every macro, so that none stands in an SRAM pin row,
+   * none in the bank, its channels or the mouth column,
+   * each cluster in one row between two TopMetal1 straps, with 1 um to
+     spare on each side.
+
+   The last rule comes from a first trial of the fix. The via stacks of a
+   strap close Metal2 to Metal4 over the rails below it, and the router could
+   not reach the pins of a nand4 that stood under a strap. The straps are
+   6 um wide and one stands every 50 um, which leaves 42 um inside the
+   margins for a cluster of 26.4 um.
+
+   Both delivered databases carry the spares. Revision B is made by its
+   script on the routed base with the spares. The script locks, and later
+   unlocks, only cells with a placed status, so the fixed clusters keep their
+   places and their status.
+
+Count
+   The spare area comes out of the headroom below 56% at the fixed outline
+   (Sizes and margins, Core size). The core is 2,736.00 x 1,712.34 um, that
+   is 4,684,962 um2. Release 1.1 (run L1) routed at 55.87%, which leaves
+   about 6,200 um2 below 56%. Forty clusters take 3,992 um2, or 0.085 point.
+
+   A new placement also changes what repair adds, so the count is set from
+   the routed figure and not from this sum. Rebuilt with the spares, the base
+   and revision B both route at 55.991% (run SP1, routed-area script). Of
+   the 0.12 point gained, 0.085 is the spares and about 0.04 is the rest of
+   the area, moved by repair after the new placement. Less than 0.01 point
+   (about 400 um2) is left, which is smaller than that shift, so the count
+   stays at 40.
+
+Checks
+   The floorplan check on the placed design, in CI, holds the spares to the
+   configured count and contents. Each cluster must be fixed in one row,
+   clear of the macros' pin rows and out of the bank, its channels and the
+   mouth column. At least three clusters must stand at the prediction
+   corner, because a 16-input term alone takes two. Every input of an unused
+   spare must be on its tie net and every output open. Two bad cases must
+   fail it, one with a cluster moved into the mouth column and one with the
+   corner's clusters moved west.
+
+   The routed-area script fails above 56% and reports the spares as a kind
+   of their own. They count in the utilization, because they take their
+   sites. The final DEF with its die 100 um narrower must fail the script
+   (``make routed-area-cases``).
+
+Inventory after MF1
+   MF1 uses 17 cells of clusters 08, 09, 16 and 17, and 463 spare cells
+   remain in the 40 clusters. The counts include the tie cell of each
+   cluster, which stays on its net.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Region
+        - Clusters
+        - Cells placed
+        - Used by MF1
+        - Left
+      * - North-west region
+        - 14
+        - 168
+        - 7 (clusters 08 and 09)
+        - 161
+      * - Tracker band
+        - 8
+        - 96
+        - 10 (clusters 16 and 17)
+        - 86
+      * - Prediction corner
+        - 6
+        - 72
+        - 0
+        - 72
+      * - Lane stripes
+        - 12
+        - 144
+        - 0
+        - 144
+      * - Total
+        - 40
+        - 480
+        - 17
+        - 463
+
+   The other 36 clusters are untouched. Of the four used ones, cluster 08
+   keeps 10 cells, 09 keeps 7, 16 keeps 8 and 17 keeps 6. Clusters 09, 16
+   and 17 have no nand4 left, and cluster 17 has no nor4 or a21oi left.
+
+Metal fix 1
+   MF1 changes two things that software sees, and the Hematite-ACQ
+   interface, Databases, gives both for each database:
+
+   * ``DROP`` saturates at 65,535. A prediction dropped at that count is not
+     counted and raises no drop event, because the event is raised on a
+     change of the count. Without the fix the count wraps to 0, and that
+     drop raises the event.
+   * ``ID`` reads version 2 in bits [15:8].
+
+   The RTL and the top-level testbench change by patches in ``eco/`` that
+   make applies to a copy, so the base and revision B still rebuild as they
+   are. The layout change is one script (``eco/mf1.tcl``), run on each
+   routed database, base and revision B. It reconnects 17 spare cells of
+   four clusters, creates 17 nets (``mf1_*``) and moves three pins. It adds,
+   moves, resizes and removes no cell. The touched nets lose their wires and
+   are routed again with every other wire held, as for revision B.
+
+   The drop count takes clusters 16 and 17 in the tracker band, the two
+   nearest the count's registers. Six NAND terms over the 16 count bits (two
+   nand4 on bits 7:0, four nand2 on bits 15:8) feed a nor4, which is high
+   when bits 11:0 are all ones, and a nor2 for bits 15:12. With an inverter
+   of ``skid_valid``, an a21oi then gives ``skid_valid`` AND NOT all-ones.
+   This replaces ``skid_valid`` at the input of the nand3 that starts the
+   count's carry. The ``pred_ready`` input of that gate is not
+   touched, because it lies on the thinnest port path of revision B.
+
+   The ID takes clusters 08 and 09 in the north-west region, the two nearest
+   the read data registers. A new nor2 of address bits 5 and 4 and a nand4
+   with the design's own decodes of bits 11:8, 7:6 and 3:2 give "not word
+   0". A nor2 of that with the read mux's register-word load, which is
+   active low, gives the ID load. The D input of ``axil_rdata[8]`` becomes
+   its old D AND NOT the ID load (an inverter and a nor2), and that of
+   ``axil_rdata[9]`` its old D OR the ID load (a nor2 and an inverter).
+
+   Equivalence of each MF1 netlist with the synthesis of the patched RTL
+   passed in run SP1. Each MF1 database has its own sign-off configuration,
+   with its parent's limits and a frozen table against the parent's routed
+   database in which only Metal1 to Metal5 and their vias may change.
+
+   The top-level testbench cannot reach 65,535 drops, because each drop
+   needs a grid. A simulation of the tracker alone (``make mf1-saturation``,
+   in CI) therefore holds ``pred_ready`` low, sends a peak every 64 cycles
+   and reads 65,534, 65,535 and 65,535 after 65,534, 65,535 and 65,536
+   drops, with no change of the count at the limit. On the unpatched tracker
+   the same simulation fails (``make mf1-saturation-unpatched``), first at
+   drop 65,536, where the count wraps to 0. The top-level testbench on the
+   patched RTL expects version 2 in every ID read, and reads ID during each
+   domain's reset and in the first cycle after each reset ends. Its
+   ``+test=backpressure`` checks that ``DROP`` counts up by one, with one
+   drop event per step.
 
 Sign-off
 --------

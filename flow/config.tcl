@@ -62,7 +62,7 @@ set prediction_corner 250.0           ;# prediction stage, north-east corner
 
 # SPARE CELLS
 # About 100 um2 a cluster. The count is set from the routed utilization, which
-# must stay at or under 56% at the fixed outline (specification, Spare cells).
+# must stay at or under 56% at the fixed outline (specification, Spare cells and metal fix 1).
 set spare_cells {
   sg13g2_inv_2 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_nand4_1 1
   sg13g2_nor4_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_buf_2 1
