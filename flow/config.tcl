@@ -68,7 +68,7 @@ set spare_cells {
   sg13g2_nor4_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_buf_2 1
 }
 set spare_tie_cell sg13g2_tielo
-set spare_clusters {north_west 14 tracker 8 prediction 6 lane_0 4 lane_1 4 lane_2 4}
+set spare_clusters {north_west 12 tracker 8 prediction 4 lane_0 4 lane_1 4 lane_2 4}
 set spare_inset 30.0                  ;# from each region's edges
 set spare_macro_clearance 25.0        ;# keeps clusters out of SRAM pin rows
 set spare_strap_margin 1.0            ;# beside each TopMetal1 strap
@@ -93,6 +93,13 @@ set clock_layers Metal3-Metal5
 
 # GLOBAL ROUTE
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# REVISION B
+# Revision B takes this layout's logic unchanged and raises the prediction
+# port's input and output delay to 4.35 ns. Its pins also move to the north
+# edge, which lengthened the wire from pred_ready into the drop count by
+# 0.3 ns in a trial, so setup repair in the base works to the sum.
+set revision_b_budget 4.65            ;# prediction port delay for setup repair
 
 # POWER ESTIMATE
 set input_activity 0.1                ;# toggles per cycle at the inputs, until the workload gives activity

@@ -110,6 +110,8 @@ report_worst_slack -min -digits 3 >> $build_dir/reports/cts_timing_before_repair
 
 # Pins are not swapped and logic is not rebuilt, so that the routed netlist
 # still proves equal to the RTL register by register.
+prediction_budgets $revision_b_budget
+hold_prediction_port_nets
 repair_timing -setup -skip_pin_swap
 
 # HOLD REPAIR

@@ -27,3 +27,23 @@ read_sdc $sdc_file
 set_dont_use $dont_use_cells
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal4
+
+# Setup repair takes the prediction port at revision B's input and output
+# delay, which is larger than the base's in func.sdc. The constraints read
+# for reports and views stay those of the base.
+proc prediction_budgets {budget} {
+  set edge [at_mean_arrival core_clk]
+  set_input_delay {*}$edge -max $budget [get_ports pred_ready]
+  set_output_delay {*}$edge -max $budget [get_ports {pred_valid pred_data[*]}]
+}
+
+# Revision B moves the one buffer beside each prediction pin with its pin, so
+# from the tree on no hold buffer, repair buffer or antenna diode may join the
+# nets between those pins and their buffers.
+proc hold_prediction_port_nets {} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match pred_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      [$bterm getNet] setDoNotTouch 1
+    }
+  }
+}

@@ -35,12 +35,16 @@ report_checks -path_delay min_max -format slack_only -digits 3 >> $build_dir/rep
 
 # REPAIR ON GLOBAL ROUTES
 # Extracted wires load long nets up to 15% more than their global routes
-# foretell, so loads are repaired with 20% of the limit in hand.
+# foretell, so loads are repaired with 20% of the limit in hand. Setup keeps
+# 0.15 ns in hand too: a weak gate on a long detailed route lost 0.3 ns
+# against its global route in a rebuild with the spare cells.
 set cap_margin 20
+set setup_margin 0.15
 set hold_margin 0.1
 global_route -start_incremental
 repair_design -cap_margin $cap_margin
-repair_timing -setup -skip_pin_swap
+prediction_budgets $revision_b_budget
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 set congestion_report $build_dir/reports/route_congestion_repaired.rpt
@@ -60,13 +64,70 @@ check_antennas -report_file $build_dir/reports/global_route_antennas.rpt
 # FILL
 # Plain fill only, because the decap cells of the kit break the Metal1 spacing
 # rule next to some cells.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 write_db $build_dir/global_route.odb
 write_def $build_dir/global_route.def
 
 # DETAILED ROUTE
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+  -output_drc $build_dir/reports/route_drc_first.rpt -verbose 1
+
+# REPAIR ON ROUTED WIRES
+# A weak gate on a long detailed route can lose a few tenths of a ns against
+# its global route (an xor2 over 900 um of wire lost 0.36 ns in a rebuild
+# with the spare cells). Paths are timed again on the extracted wires. Hold
+# is repaired only where it misses, because a margin here added 243 hold
+# buffers and took the utilization past 56%. The changed cells are placed
+# legally, and only the nets on changed or moved cells lose their wires and
+# are routed again.
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set routed_hold_margin 0.0
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/route.spef
+foreach corner [dict keys $corner_views] {
+  read_spef -corner $corner $build_dir/route.spef
+}
+report_tns -digits 3 > $build_dir/reports/route_timing.rpt
+report_worst_slack -max -digits 3 >> $build_dir/reports/route_timing.rpt
+report_worst_slack -min -digits 3 >> $build_dir/reports/route_timing.rpt
+set block [ord::get_db_block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+remove_fillers
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $routed_hold_margin
+detailed_placement
+set changed 0
+set reroute {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && $net ni $reroute} {
+      lappend reroute $net
+    }
+  }
+}
+foreach net $reroute {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ROUTE repair on routed wires changed $changed cells and routes [llength $reroute] nets again"
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+global_route -verbose
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
   -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 check_antennas -report_file $build_dir/reports/route_antennas.rpt

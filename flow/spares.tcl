@@ -145,7 +145,9 @@ proc place_spare_cluster {index x y keepouts} {
 }
 
 # Clusters stand on an even grid inside each region, inset from its edges
-# and kept clear of the macros, so that none falls in an SRAM's pin row.
+# and kept clear of the macros, so that none falls in an SRAM's pin row. A
+# region of six or more takes at least two rows, so that the long north-west
+# region has clusters near its registers at either height.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set keepouts [strap_keepouts [expr {round($spare_strap_margin * $dbu)}]]
@@ -160,6 +162,9 @@ foreach {region count} $spare_clusters {
   set x2 [expr {$x2 - $spare_inset}]
   set y2 [expr {$y2 - $spare_inset}]
   set rows [expr {max(1, int(round(sqrt($count * ($y2 - $y1) / ($x2 - $x1)))))}]
+  if {$count >= 6} {
+    set rows [expr {max($rows, 2)}]
+  }
   set columns [expr {int(ceil($count / double($rows)))}]
   for {set slot 0} {$slot < $count} {incr slot} {
     set row [expr {$slot / $columns}]

@@ -113,23 +113,23 @@ registers = ["g_lane*.u_lane.tag_valid*", "g_lane*.u_lane.cand_valid", "g_lane*.
 reason = "the RTL reader merges equal stages of each lane's candidate tag pipeline, while synthesis keeps every stage as written, so these registers do not pair by name; the project's equivalence step proves the synthesized and placed netlists equal to the RTL, and the final netlist is proved equal to the synthesized one"
 
 # REVISION B AGAINST THE BASE
-# The prediction ports move to the north edge, and the one buffer beside each
-# pin follows it into the top row below the new pins. That is input68 for
-# pred_ready, and for the record an output buffer or, where hold repair put
-# one after it, a hold buffer. Fill is laid again around them. Every other
-# cell, pin and the whole clock tree must match.
+# The prediction ports move to the north edge and their port buffers
+# (input68 for pred_ready, output155 to output219 for the record) follow them
+# into the top row below the new pins, and fill is laid again around them.
+# Every other cell, pin and the whole clock tree must match.
 [frozen]
 start = "build/hematite_acq/layout/final.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
 except = [
-  "pred_*", "input68", "hold45162", "hold45163", "hold45165", "hold45177", "hold45181", "hold45183", "hold45187",
-  "hold45189", "hold45201", "hold45205", "hold45209", "hold45210", "hold45212", "hold45216", "hold45218",
-  "hold45219", "hold45232", "hold45435", "hold45438", "hold45439", "hold45440", "hold45441", "hold45627",
-  "hold45629", "hold45630", "hold45631", "hold45632", "hold45637", "hold45638", "hold45642", "hold45644",
-  "hold45646", "hold45651", "hold45653", "hold45656", "hold45661", "hold45668", "hold45670", "hold45672",
-  "hold45673", "hold45677", "hold45678", "hold45680", "hold45682", "output156", "output165", "output173",
-  "output175", "output179", "output182", "output184", "output185", "output186", "output187", "output193",
-  "output195", "output196", "output200", "output201", "output203", "output204", "output205", "output206",
-  "output209", "output212"
+  "pred_*", "input68", "output155", "output156", "output157", "output158", "output159",
+  "output160", "output161", "output162", "output163", "output164", "output165", "output166",
+  "output167", "output168", "output169", "output170", "output171", "output172", "output173",
+  "output174", "output175", "output176", "output177", "output178", "output179", "output180",
+  "output181", "output182", "output183", "output184", "output185", "output186", "output187",
+  "output188", "output189", "output190", "output191", "output192", "output193", "output194",
+  "output195", "output196", "output197", "output198", "output199", "output200", "output201",
+  "output202", "output203", "output204", "output205", "output206", "output207", "output208",
+  "output209", "output210", "output211", "output212", "output213", "output214", "output215",
+  "output216", "output217", "output218", "output219"
 ]
-reason = "revision B moves the 66 prediction ports to the north edge and the buffer beside each pin below it; nothing else may change"
+reason = "revision B moves the 66 prediction ports to the north edge and their port buffers below them; nothing else may change"

@@ -8,6 +8,9 @@ import re
 # Each case keeps the header, rows, macros, pins and blockages of the placed
 # DEF and breaks one thing. The first line names the check that must fail.
 SYNTHESIS_DIE_WIDTH = 2757600   # die of the outline sized from synthesis, in DEF units
+LANE_WEST = 1625000             # the lane stripes start east of the mouth column, in DEF units
+LANE_TOP = 1376000              # and end below the north-west region
+CORNER_REACH = 270000           # the prediction corner and its margin
 
 
 def section(text, name):
@@ -57,12 +60,25 @@ def main():
     spare_nets = section(text, "NETS")
     spare_nets = re.findall(r"^\s*- spare_\d+_low .*?;\n", spare_nets, re.S | re.M)
     nets = f"NETS {len(spare_nets)} ;\n" + "".join(spare_nets) + "END NETS\n"
+    # The lane stripes' westmost cluster, and the clusters inside the
+    # prediction corner, found by place.
+    places = {}
+    for line in spares:
+        found = re.search(r" spare_(\d+)_\S+ \S+ \+ FIXED \( (-?\d+) (-?\d+) \)", line)
+        index, x, y = found.group(1), int(found.group(2)), int(found.group(3))
+        places[index] = (min(x, places.get(index, (x, y))[0]), y)
+    die_x, die_y = (int(v) for v in re.search(r"\) \( (\d+) (\d+) \) ;", die).groups())
+    lanes = sorted((x, index) for index, (x, y) in places.items() if x > LANE_WEST and y < LANE_TOP)
+    mouth_case = lanes[0][1]
+    corner = [index for index, (x, y) in places.items() if x > die_x - CORNER_REACH and y > die_y - CORNER_REACH]
     cases = {
-        "spare_in_mouth.def": ("spares out of channels and mouths", "cluster 28 moved 300 um west, into the mouth column",
-                               lambda line: shifted(line, -300000, 0) if " spare_28_" in line else line),
-        "spares_off_corner.def": ("spares at the prediction corner", "the prediction corner's clusters moved 700 um west",
+        "spare_in_mouth.def": ("spares out of channels and mouths",
+                               f"cluster {mouth_case} moved 300 um west, into the mouth column",
+                               lambda line: shifted(line, -300000, 0) if f" spare_{mouth_case}_" in line else line),
+        "spares_off_corner.def": ("spares at the prediction corner",
+                                  f"the prediction corner's clusters {', '.join(sorted(corner))} moved 700 um west",
                                   lambda line: shifted(line, -700000, 0)
-                                  if re.search(r" spare_(2[2-7])_", line) else line),
+                                  if re.search(r" spare_(\d+)_", line).group(1) in corner else line),
     }
     for name, (check, change, edit) in cases.items():
         kept = macros + [edit(line) for line in spares]
