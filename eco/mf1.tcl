@@ -78,6 +78,34 @@ proc decode_of {master nets} {
   return [pin_net [lindex $found 0] Y]
 }
 
+# The output of the one inverter that reads a net, directly or behind the
+# buffers that repair put on it.
+proc inverse_of {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[string match sg13g2_inv_* $master]} {
+          lappend found [$iterm getInst]
+        } elseif {[string match sg13g2_buf_* $master]} {
+          lappend next [pin_net [$iterm getInst] X]
+        }
+      }
+    }
+    set nets $next
+  }
+  if {[llength $found] != 1} {
+    error "MF1 [llength $found] inverters read [$net getName]"
+  }
+  return [pin_net [lindex $found 0] Y]
+}
+
 proc centre_of {insts} {
   set x 0.0
   set y 0.0
@@ -231,7 +259,7 @@ if {$carry_gate eq "NULL"} {
 }
 puts "MF1 drop count carry starts at [$carry_gate getName]/$carry_pin ([[$carry_gate getMaster] getName])"
 
-lassign [centre_of $count_registers] count_x count_y
+lassign [centre_of [concat $count_registers [list $carry_gate [find_inst "u_tracker.skid_valid*"]]]] count_x count_y
 lassign [nearest_clusters $count_x $count_y 2] low high
 set group_0 [spare_gate $low nand4_0 [list A [lindex $count_bits 0] B [lindex $count_bits 1] C [lindex $count_bits 2] D [lindex $count_bits 3]] drop_ones_0]
 set group_1 [spare_gate $high nand4_0 [list A [lindex $count_bits 7] B [lindex $count_bits 6] C [lindex $count_bits 5] D [lindex $count_bits 4]] drop_ones_1]
@@ -258,28 +286,33 @@ if {[[$mux_8 getMaster] getName] ne "sg13g2_o21ai_1"} {
 }
 set word_load_n [pin_net $mux_8 A1]
 set address {}
-foreach bit {13 12 11 10 9 8 7 6 5 4 3 2} {
+foreach bit {11 10 9 8 7 6 5 4 3 2} {
   dict set address $bit [port_signal "axil_araddr\[$bit\]"]
 }
-set zero_11_8 [decode_of sg13g2_nor4_1 [lmap bit {11 10 9 8} {dict get $address $bit}]]
+# The decode of bits 11:8 is a weak nor4 far to the west. Its inverter
+# beside the register block is read instead, and inverted again in a spare.
+set nonzero_11_8 [inverse_of [decode_of sg13g2_nor4_1 [lmap bit {11 10 9 8} {dict get $address $bit}]]]
 set zero_7_6 [decode_of sg13g2_nor2_1 [lmap bit {7 6} {dict get $address $bit}]]
 set zero_3_2 [decode_of sg13g2_nor2_1 [lmap bit {3 2} {dict get $address $bit}]]
 
-lassign [centre_of [list $data_8 $data_9]] data_x data_y
-lassign [nearest_clusters $data_x $data_y 2] near far
+set id_cells [list $data_8 $data_9 $mux_8 [[driver_of $word_load_n] getInst] [[driver_of $nonzero_11_8] getInst] \
+  [[driver_of $zero_7_6] getInst] [[driver_of $zero_3_2] getInst]]
+lassign [centre_of $id_cells] id_x id_y
+lassign [nearest_clusters $id_x $id_y 2] near far
+set zero_11_8 [spare_gate $near inv_0 [list A $nonzero_11_8] id_zero_11_8]
 set zero_5_4 [spare_gate $near nor2_0 [list A [dict get $address 5] B [dict get $address 4]] id_zero_5_4]
 set not_word_0 [spare_gate $near nand4_0 [list A $zero_11_8 B $zero_7_6 C $zero_5_4 D $zero_3_2] id_not_word_0]
 set id_load [spare_gate $near nor2_1 [list A $word_load_n B $not_word_0] id_load]
-set next_8_n [spare_gate $near inv_0 [list A $next_8] id_next_8_n]
+set next_8_n [spare_gate $near inv_1 [list A $next_8] id_next_8_n]
 set id_next_8 [spare_gate $far nor2_0 [list A $next_8_n B $id_load] id_next_8]
 set next_9_n [spare_gate $far nor2_1 [list A $next_9 B $id_load] id_next_9_n]
-set id_next_9 [spare_gate $near inv_1 [list A $next_9_n] id_next_9]
+set id_next_9 [spare_gate $far inv_0 [list A $next_9_n] id_next_9]
 move_pin $data_8 D $id_next_8
 move_pin $data_9 D $id_next_9
 
 # NEW WIRES
-# Every touched net loses its wiring and is routed again with the rest of
-# the layout held. A net longer than the limit would need a spare buffer.
+# Every touched net loses its wiring, to be routed again. A new net longer
+# than the limit would need a spare buffer to repeat it.
 set long_net 400.0
 foreach net $touched_nets {
   set x1 1e12; set y1 1e12; set x2 -1e12; set y2 -1e12
