@@ -15,7 +15,7 @@ cts: $(CTS_DB)
 
 # ROUTING
 ROUTE_DB := $(LAYOUT_DIR)/route.odb
-STAMP_INPUTS_route = $(CTS_DB) constraints/func.sdc flow/config.tcl flow/load.tcl flow/route.tcl
+STAMP_INPUTS_route = $(CTS_DB) constraints/func.sdc flow/config.tcl flow/load.tcl flow/route.tcl flow/scale_spef.py
 STAMP_COMMAND_route = $(LAYOUT_COMMAND) flow/route.tcl
 $(STAMPS)/route.sha: $(CTS_DB)
 

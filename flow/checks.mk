@@ -99,7 +99,8 @@ exception-endpoints: $(FINAL_GDS)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
-SIGNOFF_JOBS := 4
+# Four sign-offs of 4 jobs each ran out of memory (48 GB) during DRC.
+SIGNOFF_JOBS := 2
 VERDICTS := $(CHECKS_DIR)/verdicts.txt
 
 # Named apart from MAKE so that make -n lists the steps instead of running them.

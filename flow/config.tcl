@@ -68,7 +68,7 @@ set spare_cells {
   sg13g2_nor4_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_buf_2 1
 }
 set spare_tie_cell sg13g2_tielo
-set spare_clusters {north_west 12 tracker 8 prediction 4 lane_0 4 lane_1 4 lane_2 4}
+set spare_clusters {north_west 12 tracker 8 prediction 4 lane_0 3 lane_1 3 lane_2 3}
 set spare_inset 30.0                  ;# from each region's edges
 set spare_macro_clearance 25.0        ;# keeps clusters out of SRAM pin rows
 set spare_strap_margin 1.0            ;# beside each TopMetal1 strap
@@ -90,6 +90,14 @@ set macro_strap_pitch 40.0
 set place_density 0.64
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
+
+# ROUTED TIMING
+# The kit's extraction rules are nominal, and the sign-off times the slow
+# corner with their capacitance times 1.12. The fast corner keeps the
+# nominal figures here: taken at 0.88 in a session with both corners, hold
+# repair added 288 buffers for misses that the sign-off, one corner at a
+# time, did not see.
+set corner_capacitance {slow 1.12 fast 1.0}
 
 # GLOBAL ROUTE
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

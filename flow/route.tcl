@@ -78,17 +78,20 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
 # REPAIR ON ROUTED WIRES
 # A weak gate on a long detailed route can lose a few tenths of a ns against
 # its global route (an xor2 over 900 um of wire lost 0.36 ns in a rebuild
-# with the spare cells). Paths are timed again on the extracted wires. Hold
+# with the spare cells). Paths are timed again on the extracted wires, with
+# the capacitance of each corner scaled as the sign-off scales it. Hold
 # is repaired only where it misses, because a margin here added 243 hold
 # buffers and took the utilization past 56%. The changed cells are placed
 # legally, and only the nets on changed or moved cells lose their wires and
 # are routed again.
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set routed_setup_margin 0.05          ;# the sign-off read 0.02 ns less than this session on one path
 set routed_hold_margin 0.0
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/route.spef
-foreach corner [dict keys $corner_views] {
-  read_spef -corner $corner $build_dir/route.spef
+dict for {corner scale} $corner_capacitance {
+  exec python3 $flow_dir/scale_spef.py $build_dir/route.spef $scale $build_dir/route_$corner.spef
+  read_spef -corner $corner $build_dir/route_$corner.spef
 }
 report_tns -digits 3 > $build_dir/reports/route_timing.rpt
 report_worst_slack -max -digits 3 >> $build_dir/reports/route_timing.rpt
@@ -99,7 +102,7 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 remove_fillers
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 set changed 0
