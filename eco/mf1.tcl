@@ -62,14 +62,52 @@ proc port_signal {name} {
   return [pin_net [lindex $loads 0] X]
 }
 
-# The output of the one cell of a master that reads exactly these nets.
+# A net and the copies that non-inverting repair buffers make of it.
+proc copies_of {net} {
+  set copies [list $net]
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          set copy [pin_net [$iterm getInst] X]
+          lappend copies $copy
+          lappend next $copy
+        }
+      }
+    }
+    set nets $next
+  }
+  return $copies
+}
+
+# The output of the one cell of a kind (a pattern over the drive strengths)
+# whose inputs are these nets, each read directly or behind repair buffers.
 proc decode_of {master nets} {
   set found {}
-  foreach iterm [[lindex $nets 0] getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq $master
-        && [lsort [lmap net [input_nets $inst] {$net getName}]] eq [lsort [lmap net $nets {$net getName}]]} {
-      lappend found $inst
+  foreach copy [copies_of [lindex $nets 0]] {
+    foreach iterm [$copy getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match $master [[$inst getMaster] getName]] || $inst in $found} {
+        continue
+      }
+      set inputs [input_nets $inst]
+      set matched [llength $inputs]
+      foreach net $nets {
+        set hits 0
+        foreach copy_of_net [copies_of $net] {
+          if {$copy_of_net in $inputs} {
+            incr hits
+          }
+        }
+        if {$hits != 1} {
+          set matched -1
+        }
+      }
+      if {$matched == [llength $nets]} {
+        lappend found $inst
+      }
     }
   }
   if {[llength $found] != 1} {
@@ -115,6 +153,29 @@ proc centre_of {insts} {
     set y [expr {$y + $inst_y}]
   }
   return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# Input pins that a net reaches directly or through non-inverting buffers.
+proc loads_through_buffers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          lappend next [pin_net [$iterm getInst] X]
+        } else {
+          lappend found $iterm
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
 }
 
 # Registers that a cell's output reaches through logic and buffers.
@@ -239,10 +300,10 @@ for {set bit 0} {$bit < 16} {incr bit} {
 }
 set skid [pin_net [find_inst "u_tracker.skid_valid*"] Q]
 
-# The gate reads skid_valid, reaches the count's lowest bit and no register
-# outside the count.
+# The gate reads skid_valid, directly or behind repair buffers, reaches the
+# count's lowest bit and no register outside the count.
 set carry_gate NULL
-foreach iterm [$skid getITerms] {
+foreach iterm [loads_through_buffers $skid] {
   set inst [$iterm getInst]
   if {![$iterm isInputSignal] || ![string match sg13g2_nand3_* [[$inst getMaster] getName]]} {
     continue
@@ -281,7 +342,7 @@ set data_9 [find_inst "u_regs.axil_rdata\\\[9\\\]*"]
 set next_8 [pin_net $data_8 D]
 set next_9 [pin_net $data_9 D]
 set mux_8 [[driver_of $next_8] getInst]
-if {[[$mux_8 getMaster] getName] ne "sg13g2_o21ai_1"} {
+if {![string match sg13g2_o21ai_* [[$mux_8 getMaster] getName]]} {
   error "MF1 rdata\[8\] is driven by [[$mux_8 getMaster] getName], not the read mux's o21ai"
 }
 set word_load_n [pin_net $mux_8 A1]
@@ -291,9 +352,9 @@ foreach bit {11 10 9 8 7 6 5 4 3 2} {
 }
 # The decode of bits 11:8 is a weak nor4 far to the west. Its inverter
 # beside the register block is read instead, and inverted again in a spare.
-set nonzero_11_8 [inverse_of [decode_of sg13g2_nor4_1 [lmap bit {11 10 9 8} {dict get $address $bit}]]]
-set zero_7_6 [decode_of sg13g2_nor2_1 [lmap bit {7 6} {dict get $address $bit}]]
-set zero_3_2 [decode_of sg13g2_nor2_1 [lmap bit {3 2} {dict get $address $bit}]]
+set nonzero_11_8 [inverse_of [decode_of sg13g2_nor4_* [lmap bit {11 10 9 8} {dict get $address $bit}]]]
+set zero_7_6 [decode_of sg13g2_nor2_* [lmap bit {7 6} {dict get $address $bit}]]
+set zero_3_2 [decode_of sg13g2_nor2_* [lmap bit {3 2} {dict get $address $bit}]]
 
 set id_cells [list $data_8 $data_9 $mux_8 [[driver_of $word_load_n] getInst] [[driver_of $nonzero_11_8] getInst] \
   [[driver_of $zero_7_6] getInst] [[driver_of $zero_3_2] getInst]]
