@@ -83,7 +83,8 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
 # is repaired only where it misses, because a margin here added 243 hold
 # buffers and took the utilization past 56%. The changed cells are placed
 # legally, and only the nets on changed or moved cells lose their wires and
-# are routed again.
+# are routed again, with antenna repair at the first pass's margin: without
+# it one rerouted net into an SRAM address pin broke the sign-off's ratio.
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set routed_setup_margin 0.05          ;# the sign-off read 0.02 ns less than this session on one path
 set routed_hold_margin 0.0
@@ -127,10 +128,11 @@ foreach net $reroute {
   }
 }
 puts "ROUTE repair on routed wires changed $changed cells and routes [llength $reroute] nets again"
+global_route -verbose
+repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
-global_route -verbose
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
   -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 check_antennas -report_file $build_dir/reports/route_antennas.rpt
