@@ -94,13 +94,14 @@ exception-endpoints: $(FINAL_GDS)
 # The sign-off runs only on a work tree equal to its last commit and builds
 # every stage again, the base, revision B and metal fix 1 on each, so that
 # nothing from an earlier run or an uncommitted edit reaches the verdicts.
-# The four configurations are signed off side by side. Only SIGNOFF PASS
+# The configurations are signed off two at a time. Only SIGNOFF PASS
 # passes a sign-off step, because OPEN still has misses on the pending list.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
-# Four sign-offs of 4 jobs each ran out of memory (48 GB) during DRC.
-SIGNOFF_JOBS := 2
+# The sign-offs run two at a time: with four at once, of four jobs and of two,
+# the kernel killed one of them for memory (48 GB) during DRC.
+SIGNOFF_JOBS := 4
 VERDICTS := $(CHECKS_DIR)/verdicts.txt
 
 # Named apart from MAKE so that make -n lists the steps instead of running them.
@@ -128,6 +129,7 @@ signoff:
 	  echo "=== sign-off of the base, revision B and metal fix 1 on each"; start=$$(date +%s); \
 	  signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(CHECKS_DIR)/signoff.log 2>&1 & \
 	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > $(CHECKS_DIR)/signoff_eco.log 2>&1 & \
+	  wait; \
 	  signoff run $(MF1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(MF1_SIGNOFF_OUT) > $(CHECKS_DIR)/signoff_mf1.log 2>&1 & \
 	  signoff run $(ECO_MF1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_MF1_SIGNOFF_OUT) \
 	    > $(CHECKS_DIR)/signoff_eco_mf1.log 2>&1 & \
@@ -189,6 +191,7 @@ release:
 	@mkdir -p $(CHECKS_DIR)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/base > $(CHECKS_DIR)/release.log 2>&1 & \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/eco > $(CHECKS_DIR)/release_eco.log 2>&1 & \
+	wait
 	signoff run $(MF1_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/mf1 > $(CHECKS_DIR)/release_mf1.log 2>&1 & \
 	signoff run $(ECO_MF1_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/eco_mf1 \
 	  > $(CHECKS_DIR)/release_eco_mf1.log 2>&1 & \
