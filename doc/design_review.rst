@@ -246,12 +246,12 @@ they come.
        become 56.39%, and the utilization check would fail on the base and on
        revision B.
      - high
-     - The spare area comes from the headroom below 56%. Forty clusters of
+     - The spare area comes from the headroom below 56%. Clusters of
        99.8 um2 stand where control fixes land, and the count was set from
-       the routed figure.
-     - Routed-area script on both rebuilt databases, 55.991% in run SP1. The
-       script fails above 56%, and a die 100 um narrower fails it
-       (``make routed-area-cases``).
+       the routed figure: 33 clusters.
+     - Routed-area script on all four databases: 55.991% with 40 clusters
+       (run SP1), 55.942% with 33 (run Q3). The script fails above 56%, and
+       a die 100 um narrower fails it (``make routed-area-cases``).
    * - M3
      - The saturation at 65,535 needs 65,536 drops at one per grid, about
        96 million core cycles, far beyond what the testbench runs, and the
@@ -264,8 +264,9 @@ they come.
        testbench checks the ID and the counting below saturation.
      - Tracker saturation simulation (CI), seen to fail on the unpatched
        tracker at drop 65,536. Equivalence of each MF1 netlist with the
-       synthesis of the patched RTL (run SP1). ``+test=backpressure`` on the
-       patched RTL (one step and one drop event per drop).
+       synthesis of the patched RTL (runs SP1 and Q3).
+       ``+test=backpressure`` on the patched RTL (one step and one drop
+       event per drop).
    * - M4
      - The spare plan asked for clusters beside the sequencer at the channel
        mouths and for none in a channel mouth. The sequencer is placed in

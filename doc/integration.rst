@@ -2,20 +2,51 @@ Hematite-ACQ integration notes
 ==============================
 
 ``hematite_acq`` is delivered as one flat hard block in IHP SG13G2, with 13
-SRAM macros inside, in two databases that differ only at the prediction port:
+SRAM macros inside, in four databases:
 
-* the base, with the prediction port at the north end of the east edge and
-  3.5 ns budgets,
-* revision B, with the same port on the north edge and 4.35 ns budgets, made
-  as an ECO on the routed base. It is delivered pending the demodulator
-  owner's approval of revision B of the top floorplan.
+.. list-table::
+   :header-rows: 1
 
-All other pins are on the west edge in both. Signals inside the block use
-Metal1 to Metal5, the power grid uses Metal5 and TopMetal1, and TopMetal2 is
-free for the chip. Both databases have the same outline (die 2,756.16 x
-1,735.02 um, core 2,736.00 x 1,712.34 um), the same netlist and the same
-clock tree. The behaviour at the pins and registers is defined in the
-Hematite-ACQ interface, and it is the same in both.
+   * - Database
+     - Serves
+     - Prediction port
+     - ``ID``
+     - Hand-off folder
+   * - Base
+     - the top floorplan as it is
+     - north end of the east edge, 3.5 ns budgets
+     - 0x4841_0103
+     - ``base``
+   * - Revision B
+     - revision B of the top floorplan, pending the demodulator owner's
+       approval; an ECO on the routed base
+     - north edge, 4.35 ns budgets
+     - 0x4841_0103
+     - ``revision_b``
+   * - Metal fix 1 on the base
+     - the base, once its base layers are released
+     - as the base
+     - 0x4841_0203
+     - ``mf1_base``
+   * - Metal fix 1 on revision B
+     - revision B, once its base layers are released
+     - as revision B
+     - 0x4841_0203
+     - ``mf1_revision_b``
+
+Metal fix 1 (MF1) changes Metal1 to Metal5 and Via1 to Via4 only. It makes
+``DROP`` hold at 65,535 and raises the ``ID`` version to 2 (Hematite-ACQ
+interface, Databases). Each database carries 33 clusters of spare cells
+(396 cells); after MF1, 378 spare cells in the 33 clusters are left for a
+later metal fix, listed by region in the specification (Spare cells and
+metal fix 1).
+
+All other pins are on the west edge in every database. Signals inside the
+block use Metal1 to Metal5, the power grid uses Metal5 and TopMetal1, and
+TopMetal2 is free for the chip. All four have the same outline (die
+2,756.16 x 1,735.02 um, core 2,736.00 x 1,712.34 um) and the same clock
+tree, and the base and revision B the same netlist. The behaviour at the
+pins and registers is defined in the Hematite-ACQ interface.
 
 .. list-table::
    :header-rows: 1
@@ -69,8 +100,8 @@ block. A late ``axi_clk`` adds to the setup slack of the paths from
 ``core_clk`` to ``axi_clk`` and takes from their hold slack, and the paths the
 other way see the reverse. We measured the worst slack of each kind on the
 signed-off base at every corner, with the sign-off's extracted parasitics and
-the functional constraints (``make clock-offset``, run L1 of the run table,
-which gave the same figures as F3):
+the functional constraints (``make clock-offset``, run Q3 of the run
+table):
 
 .. list-table::
    :header-rows: 1
@@ -83,33 +114,34 @@ which gave the same figures as F3):
      - ``axi_clk`` late by at most
      - ``axi_clk`` early by at most
    * - slow
-     - 0.730 ns
-     - 0.340 ns
-     - 3.455 ns
-     - 0.492 ns
-     - 0.340 ns
-     - 0.492 ns
+     - 0.774 ns
+     - 0.543 ns
+     - 3.338 ns
+     - 0.565 ns
+     - 0.543 ns
+     - 0.565 ns
    * - typical
-     - 3.751 ns
-     - 0.241 ns
-     - 5.519 ns
-     - 0.252 ns
-     - 0.241 ns
-     - 0.252 ns
+     - 3.728 ns
+     - 0.371 ns
+     - 5.447 ns
+     - 0.280 ns
+     - 0.371 ns
+     - 0.280 ns
    * - fast
-     - 5.417 ns
-     - 0.186 ns
-     - 6.693 ns
-     - 0.125 ns
-     - 0.186 ns
-     - 0.125 ns
+     - 5.394 ns
+     - 0.265 ns
+     - 6.613 ns
+     - 0.129 ns
+     - 0.265 ns
+     - 0.129 ns
 
-The block therefore tolerates ``axi_clk`` at its pin up to 0.186 ns after
-``core_clk`` and up to 0.125 ns before it, both set by hold at the fast
+The block therefore tolerates ``axi_clk`` at its pin up to 0.265 ns after
+``core_clk`` and up to 0.129 ns before it, both set by hold at the fast
 corner. The script checks each figure by applying it as source latency of
 ``axi_clk``, which brings the binding slack to 0. Revision B leaves the paths
 between the two clocks as they are, and ``make eco-clock-offset`` gives the
-same table on its database (run L1).
+same table on its database (run Q3). The metal fixes leave those paths as
+they are too.
 
 ``smp_clk`` runs at 40 MHz from the front end and may have any phase against
 the other two.
@@ -180,7 +212,8 @@ and of the skid entry behind it, and the drop counter behind them, so it must
 arrive within the input delay (3.5 ns in the base, 4.35 ns in revision B). The tracker does not wait for the port. While ``pred_ready`` stays low
 the block holds the record on the port and the newest prediction in the skid
 entry. Older predictions are replaced, counted in ``DROP`` and flagged in
-``IRQ_STATUS`` bit 4.
+``IRQ_STATUS`` bit 4. In the metal fix 1 databases ``DROP`` holds at 65,535,
+and a drop at that count is neither counted nor flagged.
 
 Power
 -----
@@ -194,10 +227,10 @@ drop of the chip grid adds to that of the block, the block grid is designed
 for 2% from the block pins to the cells, and 1% is left for the chip grid from
 the supply to the block pins (12 mV at the nominal 1.2 V). The sign-off
 measures the block alone, with ideal supplies at its pins, on the power of
-the testbench's workload run (72.8 mW). The worst drop is 0.11% on ``VDD``
-(1.35 mV) and 0.10% on ``VSS`` (1.26 mV) in both databases (run L1), so the
-chip grid may take up to 2.89% of the rail at the block pins and still meet
-the specification. Revision B changes no supply wire.
+the testbench's workload run (72.9 mW). The worst drop is 0.11% (1.29 mV)
+in every database (run Q3), so the chip grid may take up to 2.89% of the
+rail at the block pins and still meet the specification. Revision B and the
+metal fixes change no supply wire.
 
 Pin order
 ---------
@@ -219,7 +252,8 @@ micrometres. West and east pins are on Metal3, north pins on Metal2.
      - ``doc/pin_order_revision_b.txt``
      - ``scripts/pin_order.py`` on the revision B database
 
-The two files differ only in the 66 prediction pins. In revision B they sit
+The two files differ only in the 66 prediction pins. Each metal fix 1
+database has the pin order of its parent. In revision B they sit
 on Metal2 tracks at a 2.40 um pitch from x = 2,543.04 um to 2,699.04 um on the
 north edge, from ``pred_valid`` in the west through ``pred_data[0]`` to
 ``pred_data[63]`` and ``pred_ready`` in the east. The build writes both files
@@ -259,9 +293,10 @@ inside the block, so the SRAMs cannot be tested from the block pins.
 Hand-off
 --------
 
-``make signoff`` builds both databases from a clean checkout and signs off
-each, and ``make handoff`` then collects one folder per database under
-``build/hematite_acq/handoff``:
+``make signoff`` builds the four databases from a clean checkout and signs
+off each, and ``make handoff`` then collects one folder per database under
+``build/hematite_acq/handoff`` (``base``, ``revision_b``, ``mf1_base``,
+``mf1_revision_b``):
 
 .. list-table::
    :header-rows: 1
@@ -289,8 +324,9 @@ each, and ``make handoff`` then collects one folder per database under
      - the sign-off's setup and hold reports of both modes at each corner
    * - ``VDD.log``, ``VSS.log``
      - the sign-off's IR reports
-   * - ``equivalence.log`` (revision B only)
-     - proof that the revision B netlist equals the base's
+   * - ``equivalence.log`` (all but the base)
+     - proof that the revision B netlist equals the base's, or that a metal
+       fix netlist equals the synthesis of the patched RTL
 
 All of these come from one cell library, the kit's own Liberty in
 ``libs.ref`` (standard cells revision 0.1.4, SRAM views beside them), which
@@ -326,3 +362,16 @@ for.
 
 The picture shows the north-east corner of revision B, with the 66 pins on
 the north edge and their wires down to the prediction stage.
+
+Metal fix 1
+-----------
+
+Metal fix 1 is made on the routed base and on the routed revision B by the
+same script. It reconnects 18 spare cells in four clusters and routes the
+touched nets again. No cell, pin, clock buffer or clock wire moves, and the
+front-end layers, TopMetal1 and TopMetal2 are those of the parent, so only
+the masks of Metal1 to Metal5 and Via1 to Via4 are made again. The sign-off
+of each fix compares it with its parent's routed database, and proves its
+netlist equal to the synthesis of the patched RTL. Software tells the fixed
+parts by the ``ID`` version, 2 in place of 1.
+

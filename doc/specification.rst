@@ -88,7 +88,7 @@ east edge.
      - 2,500
 
 With four lanes the rows add up to 31,300 placed cells. Clock-tree buffers
-(about 800), SRAM hold delay cells (about 1,400) and the 480 spare cells
+(about 800), SRAM hold delay cells (about 1,400) and the 396 spare cells
 (Spare cells and metal fix 1) are counted apart.
 ``LANES`` is a parameter of ``acq_pkg`` with a range of 3 to 6, set to the
 value whose placed count comes nearest 31,000 cells.
@@ -699,6 +699,25 @@ paths gain little wire. ``pred_ready`` loses 0.85 ns of budget on a path with
 0.95 ns of slack in the base, so the revision needs no repair as long as its
 wire stays short.
 
+Closing the base for revision B
+   The base's own repair sees only the base's budgets, and revision B keeps
+   the base's logic. When the base was rebuilt with the spare cells, revision
+   B came out 0.12 ns short on ``pred_ready`` into the drop count (run SP1).
+   The base flow therefore does three things for the revision:
+
+   * Setup repair takes the prediction port at 4.65 ns of input and output
+     delay, revision B's 4.35 ns and 0.3 ns for the longer wire from the
+     north pins. The base is still timed and signed off at 3.5 ns.
+   * From the clock tree on, the nets between the prediction pins and their
+     buffers are dont-touch, so that no hold buffer or antenna diode joins
+     them and revision B's script finds one buffer beside each pin.
+   * After detailed routing, paths are timed on the extracted wires, with
+     the slow corner's capacitance scaled by 1.12 as the sign-off scales it,
+     and repaired to 0.05 ns. Only the nets of the changed cells are routed
+     again. A weak xor2 driving 900 um of detailed route had lost 0.36 ns
+     against its global route in one rebuild, and in run Q1 a weak xnor2
+     missed the sign-off by 0.021 ns at the scaled capacitance.
+
 Spare cells and metal fix 1
 ---------------------------
 
@@ -759,24 +778,26 @@ Placement
         - Numbers
         - Logic beside them
       * - North-west region
-        - 14
-        - 00 to 13
+        - 12
+        - 00 to 11
         - Register block, sequencer, capture writer
       * - Tracker band
         - 8
-        - 14 to 21
+        - 12 to 19
         - Tracker
       * - Prediction corner
-        - 6
-        - 22 to 27
+        - 4
+        - 20 to 23
         - Prediction output stage
       * - Lane stripes
-        - 4 in each of three
-        - 28 to 39
+        - 3 in each of three
+        - 24 to 32
         - Lanes
 
    In each placement region the clusters stand on an even grid, inset 30 um
-   from the region's edges, with these rules:
+   from the region's edges, in two rows in the north-west region, the
+   tracker band and the prediction corner and in one row in each lane
+   stripe, with these rules:
 
    * at least 25 um from every macro, so that none stands in an SRAM pin row,
    * none in the bank, its channels or the mouth column,
@@ -801,12 +822,14 @@ Count
    about 6,200 um2 below 56%. Forty clusters take 3,992 um2, or 0.085 point.
 
    A new placement also changes what repair adds, so the count is set from
-   the routed figure and not from this sum. Rebuilt with the spares, the base
-   and revision B both route at 55.991% (run SP1, routed-area script). Of
-   the 0.12 point gained, 0.085 is the spares and about 0.04 is the rest of
-   the area, moved by repair after the new placement. Less than 0.01 point
-   (about 400 um2) is left, which is smaller than that shift, so the count
-   stays at 40.
+   the routed figure and not from this sum. With 40 clusters the base and
+   revision B routed at 55.991% (run SP1, routed-area script). Of the
+   0.12 point gained, 0.085 was the spares and about 0.04 the rest of the
+   area, moved by repair after the new placement, and less than 0.01 point
+   was left. The repair on routed wires that the base then needed (Revision
+   B, Closing the base for revision B) adds cells of its own, so the count is
+   33 clusters, 3,293 um2 or 0.070 point. All four databases route at
+   55.942% (run Q3).
 
 Checks
    The floorplan check on the placed design, in CI, holds the spares to the
@@ -824,8 +847,8 @@ Checks
    (``make routed-area-cases``).
 
 Inventory after MF1
-   MF1 uses 17 cells of clusters 08, 09, 16 and 17, and 463 spare cells
-   remain in the 40 clusters. The counts include the tie cell of each
+   MF1 uses 18 cells of clusters 03, 09, 14 and 15, and 378 spare cells
+   remain in the 33 clusters. The counts include the tie cell of each
    cluster, which stays on its net.
 
    .. list-table::
@@ -837,34 +860,34 @@ Inventory after MF1
         - Used by MF1
         - Left
       * - North-west region
-        - 14
-        - 168
-        - 7 (clusters 08 and 09)
-        - 161
+        - 12
+        - 144
+        - 8 (clusters 03 and 09)
+        - 136
       * - Tracker band
         - 8
         - 96
-        - 10 (clusters 16 and 17)
+        - 10 (clusters 14 and 15)
         - 86
       * - Prediction corner
-        - 6
-        - 72
+        - 4
+        - 48
         - 0
-        - 72
+        - 48
       * - Lane stripes
-        - 12
-        - 144
+        - 9
+        - 108
         - 0
-        - 144
+        - 108
       * - Total
-        - 40
-        - 480
-        - 17
-        - 463
+        - 33
+        - 396
+        - 18
+        - 378
 
-   The other 36 clusters are untouched. Of the four used ones, cluster 08
-   keeps 10 cells, 09 keeps 7, 16 keeps 8 and 17 keeps 6. Clusters 09, 16
-   and 17 have no nand4 left, and cluster 17 has no nor4 or a21oi left.
+   The other 29 clusters are untouched. Of the four used ones, cluster 03
+   keeps 9 cells, 09 keeps 7, 14 keeps 8 and 15 keeps 6. Clusters 09, 14
+   and 15 have no nand4 left, and cluster 15 has no nor4 or a21oi left.
 
 Metal fix 1
    MF1 changes two things that software sees, and the Hematite-ACQ
@@ -879,32 +902,47 @@ Metal fix 1
    The RTL and the top-level testbench change by patches in ``eco/`` that
    make applies to a copy, so the base and revision B still rebuild as they
    are. The layout change is one script (``eco/mf1.tcl``), run on each
-   routed database, base and revision B. It reconnects 17 spare cells of
-   four clusters, creates 17 nets (``mf1_*``) and moves three pins. It adds,
-   moves, resizes and removes no cell. The touched nets lose their wires and
-   are routed again with every other wire held, as for revision B.
+   routed database, base and revision B. It finds the gates and registers
+   that it joins by query, reconnects 18 spare cells of four clusters,
+   creates 18 nets (``mf1_*``) and moves three pins. It adds, moves, resizes
+   and removes no cell. The touched nets lose their wires, and the router
+   lays them again around the parent's wiring (``eco/mf1_route.tcl``). It
+   may move a neighbouring signal wire to make room, so about 50 nets change
+   (changed-layers report, run Q3), and no clock wire. Holding every other
+   wire, as revision B does, was tried first (run SP1): the drop count's
+   long nets then moved from Metal5 to Metal3 and broke the capacitance
+   limit of two count registers.
 
-   The drop count takes clusters 16 and 17 in the tracker band, the two
-   nearest the count's registers. Six NAND terms over the 16 count bits (two
+   Each part of the fix takes the two free clusters nearest to the cells
+   that it joins. The drop count takes clusters 14 and 15 in the tracker
+   band. Six NAND terms over the 16 count bits (two
    nand4 on bits 7:0, four nand2 on bits 15:8) feed a nor4, which is high
    when bits 11:0 are all ones, and a nor2 for bits 15:12. With an inverter
    of ``skid_valid``, an a21oi then gives ``skid_valid`` AND NOT all-ones.
    This replaces ``skid_valid`` at the input of the nand3 that starts the
-   count's carry. The ``pred_ready`` input of that gate is not
-   touched, because it lies on the thinnest port path of revision B.
+   count's carry. The ``pred_ready`` input of that gate is not touched,
+   because it lies on the thinnest port path of revision B.
 
-   The ID takes clusters 08 and 09 in the north-west region, the two nearest
-   the read data registers. A new nor2 of address bits 5 and 4 and a nand4
-   with the design's own decodes of bits 11:8, 7:6 and 3:2 give "not word
-   0". A nor2 of that with the read mux's register-word load, which is
-   active low, gives the ID load. The D input of ``axil_rdata[8]`` becomes
+   The ID takes clusters 09 and 03 in the north-west region. A new nor2 of
+   address bits 5 and 4 and a nand4 with the design's own decodes of bits
+   7:6 and 3:2 and a spare inverter of its inverted decode of bits 11:8 give
+   "not word 0". The decode of bits 11:8 itself is a weak nor4 about 300 um
+   to the west, and loading it broke the slew limit in run SP1, so the
+   inverter beside the register block is read instead. A nor2 of "not word
+   0" with the read mux's register-word load, which is active low, gives the
+   ID load. The D input of ``axil_rdata[8]`` becomes
    its old D AND NOT the ID load (an inverter and a nor2), and that of
    ``axil_rdata[9]`` its old D OR the ID load (a nor2 and an inverter).
 
    Equivalence of each MF1 netlist with the synthesis of the patched RTL
-   passed in run SP1. Each MF1 database has its own sign-off configuration,
+   passed in run Q3. Each MF1 database has its own sign-off configuration,
    with its parent's limits and a frozen table against the parent's routed
-   database in which only Metal1 to Metal5 and their vias may change.
+   database. The table keeps ports, pins, pin order, outline, clock tree,
+   placement and base layers, and names the layers that must not change,
+   TopVia1 to TopMetal2. The sign-off's frozen check holds every layer named
+   there unchanged, so the layers that the fix changes cannot be listed in
+   it. They are Metal1 to Metal5 and Via1 to Via4, the masks to remake, and
+   the changed-layers report of each run names them.
 
    The top-level testbench cannot reach 65,535 drops, because each drop
    needs a grid. A simulation of the tracker alone (``make mf1-saturation``,

@@ -174,3 +174,102 @@ ideal clocks before the tree. Area is the standard-cell area without fill.
      - 
      - same DEF and netlist as L1
      - release
+   * - SP0 spares under straps
+     - work tree after 9abce03
+     - 3
+     - GDS of base and revision B; metal fix route failed
+     - 
+     - 
+     - 
+     - 0
+     - 4 router markers (fix on the base)
+     - 40 clusters
+     - spare_cells
+   * - SP1 spares between straps
+     - work tree at cd1c414
+     - 3
+     - GDS of all four, trial sign-off: base SIGNOFF PASS, others fail
+     - +0.486 base, +0.078 fix on the base, -0.119 revision B, -0.456 fix on revision B (sign-off)
+     - 
+     - +0.100 base, +0.101 fix (fast)
+     - 0
+     - 0 (fixes, main rules)
+     - 40 clusters, 1.006 mm2, 55.991%
+     - spare_cells, metal_fix_1
+   * - SP2 repair at revision B's delay
+     - work tree between 57e2a52 and its parent
+     - 3
+     - GDS of the base; revision B script stopped
+     - -0.362 (flow)
+     - 
+     - +0.095 (fast, flow)
+     - 0
+     - 
+     - 36 clusters, 55.950%
+     - spare_cells
+   * - SP3 repair on routed wires
+     - work tree, as 35e151f
+     - 3
+     - GDS of all four, no sign-off
+     - +0.229 all four (flow)
+     - 0
+     - +0.094 (fast, flow)
+     - 0
+     - 0 router markers
+     - 36 clusters, 55.967%
+     - spare_cells
+   * - Q1 four databases, first clean rebuild
+     - 35e151f (clean clone)
+     - 3
+     - GDS of all four, whole sign-off: setup miss on three, fourth killed for memory
+     - -0.021 (sign-off, all three)
+     - -0.021
+     - 
+     - 0
+     - 0 (main and extra rules)
+     - 36 clusters, 55.967%
+     - spare_cells
+   * - SP4 33 clusters, scaled repair
+     - work tree, as 95b1c19
+     - 3
+     - GDS of all four, no sign-off
+     - +0.314 all four (flow)
+     - 0
+     - +0.081 (fast, flow)
+     - 0
+     - 0 router markers
+     - 33 clusters, 55.942%
+     - spare_cells
+   * - Q2 four databases, second clean rebuild
+     - 95b1c19 (clean clone)
+     - 3
+     - GDS of all four, sign-off stopped after the antenna check failed
+     - +0.174 (sign-off, worst of the four)
+     - 0
+     - +0.096 (fast)
+     - 0
+     - 
+     - 33 clusters, 55.942%
+     - spare_cells
+   * - Q3 four databases, release 1.2 candidate
+     - 15efaa4 (clean clone)
+     - 3
+     - GDS of all four, whole sign-off: SIGNOFF PASS for base, revision B and the fix on revision B; fix on the base lost DRC to memory
+     - +0.174 (fix on the base) to +0.178 (sign-off)
+     - 0
+     - +0.096 (fast), all four
+     - 0
+     - 0 (main and extra rules) on three
+     - 49,154 cells, 1.004 mm2, 55.943%, 33 clusters
+     - metal_fix_1
+   * - B11 release 1.1 rebuilt
+     - a89aea9 (clean clone)
+     - 3
+     - GDS of base and revision B, no sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - same DEF and netlist as L1
+     - release

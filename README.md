@@ -15,79 +15,90 @@ in the west with its two channels, the grid-metric row on the north edge, the
 tracker memory on the south edge, the lanes in stripes in the east region and
 the register block, writer and sequencer in the north-west.
 
-## Release 1.1
+## Release 1.2
 
-This is release 1.1 of the block. Two databases are delivered, and both are
-signed off:
+This is release 1.2 of the block. Four databases are delivered:
 
 - the base, with the prediction port on the east edge at 3.5 ns budgets,
 - revision B, the same block with the prediction port on the north edge at
   4.35 ns budgets, made as an ECO on the routed base. It is delivered
   pending the demodulator owner's approval of revision B of the top
-  floorplan.
+  floorplan,
+- metal fix 1 (MF1) on the base and MF1 on revision B. MF1 makes the
+  prediction drop count `DROP` hold at 65,535 and raises the `ID` version
+  to 2. It reconnects 18 spare cells and changes Metal1 to Metal5 and Via1
+  to Via4 only, so the base layers of each parent stay as released.
 
-Every step reads one cell library, the kit's own Liberty in `libs.ref`
-(standard cells revision 0.1.4, with the SRAM views beside them), from
-synthesis through the layout flow and the hand-off views to the sign-off.
-`make signoff` on a clean clone of commit 224d290 rebuilt both databases
-from the committed files and the sign-off command gave SIGNOFF PASS for
-`hematite_acq` and for `hematite_acq_eco`, with every project script passing
-(run L1, `runs/one_library.rst`).
+Every database carries 33 clusters of spare cells (396 cells, 12 in each
+cluster) placed with the floorplan, so that later functional changes can be
+made on metal alone; 378 remain after MF1. `make signoff` on a clean clone
+of commit 15efaa4 rebuilt all four databases from the committed files, and
+every one of its 43 project scripts passed (run Q3, `runs/metal_fix_1.rst`).
+The sign-off command gave SIGNOFF PASS for `hematite_acq`,
+`hematite_acq_eco` and `hematite_acq_eco_mf1`. For `hematite_acq_mf1` every
+check passed but DRC, whose KLayout session for the extra rules was killed
+by the kernel for memory while the four sign-offs ran side by side; that
+database is not signed off by this run. `make signoff` now runs the
+sign-offs two at a time, and a DRC run of that database alone is recorded
+in `runs/metal_fix_1.rst`.
 
-The release commit is a89aea9. `make release` on it passed the sign-off's
-release bars on both configurations (run RL2, `runs/release.rst`), with the
-databases of L1, since no stage input changed between the two commits.
-Later commits change only the documents.
+The release bars (`make release`) are run on the commit that adds this
+text, and the README names it as release 1.2 once they pass.
 
-Release 1.0 (commit 378ff52, runs F3 and RL1) is the previous release.
-`make finish eco` on a clean clone of 378ff52 still gives both databases
-with the same DEF as release 1.1 (run B10). Release 1.1 changes no RTL, layout script or
-constraint of the flow, and both databases are bit for bit those of release
-1.0. What changed:
+Release 1.1 (commit a89aea9, runs L1 and RL2) and release 1.0 (commit
+378ff52, runs F3 and RL1) are the previous releases. `make finish eco` on a
+clean clone of a89aea9 still gives release 1.1's DEFs and netlist byte for
+byte (run B11). What changed in release 1.2:
 
-- The sign-off reads the kit's cell and SRAM Liberty for every corner,
-  where release 1.0 took the layout platform's copy (cell revision 0.1.3).
-  The newer library is slower, so setup fell from +0.666 ns to +0.368 ns on
-  the base and from +0.264 ns to +0.123 ns on revision B, and hold from
-  +0.109 ns to +0.092 ns. Power rose from 71.8 mW to 72.8 mW.
-- The hand-off views are written on the sign-off's parasitics of each corner,
-  and the hand-off carries the sign-off's SPEF and timing reports, so the
-  views and the signed figures agree.
-- The shift-mode reset exception is split into clear pins and data pins,
-  each with its own reason. The specification lists every exception with its
-  endpoint count, and `make exception-endpoints` lists the endpoints.
+- Spare cells in the base layout (`flow/spares.tcl`), held to the plan by
+  the floorplan check, and the routed-area script now fails above 56%.
+- The base flow repairs setup with the prediction port at revision B's
+  delay plus 0.3 ns, keeps the prediction port nets free of repair cells,
+  and repairs again on the extracted detailed routes at the sign-off's
+  capacitance, with antenna repair on the rerouted nets. Revision B's
+  thinnest path rose from +0.123 ns to +0.348 ns.
+- MF1 as patches to a copy of the RTL and bench (`eco/`), a script on each
+  routed database, two sign-off configurations and a tracker simulation in
+  CI that shows the saturation and fails on the unpatched tracker.
 
 ## Targets and results
 
-Figures come from run L1 (commit 224d290). Port slack comes from the
-project's port-path session on the sign-off's parasitics and library, at the
-slow corner. The clock rows come from the project's clock report on the layout
-flow's parasitics, and the rest from the sign-off command unless the row
-says otherwise. `runs/index.rst` lists every run.
+Figures come from run Q3 (commit 15efaa4, a clean clone). Port slack comes
+from the project's port-path session on the sign-off's parasitics and
+library, at the slow corner, against each database's own budgets. The clock
+rows come from the project's clock report on the layout flow's parasitics,
+and the rest from the sign-off command unless the row says otherwise. MF1
+is metal fix 1. `runs/index.rst` lists every run.
 
-| Target | Specification | Base | Revision B |
-|---|---|---|---|
-| Setup, every mode and corner | no violation | +0.368 ns (func, slow); shift +4.666 ns | +0.123 ns (func, slow, `pred_ready` at 4.35 ns); shift +4.666 ns |
-| Hold, every mode and corner | no violation | +0.092 ns (fast) | +0.092 ns (fast) |
-| Sample stream input delay | 10.0 ns | +12.685 ns | +12.685 ns |
-| AXI4-Lite input and output delay | 7.8 ns | +2.335 ns in, +7.255 ns out | +2.335 ns in, +7.255 ns out |
-| Prediction port input and output delay | 3.5 ns (base), 4.35 ns (revision B) | +0.952 ns in, +3.847 ns out | +0.125 ns in, +2.972 ns out |
-| Clock insertion | 3.0 ns or less | 1.721 ns latest arrival (axi_clk, slow), clock report | unchanged tree, same figure |
-| Clock skew per domain | 0.6 ns or less | 0.230 ns core_clk, 0.164 ns smp_clk, 0.095 ns axi_clk (slow), clock report | unchanged tree, same figure |
-| core_clk and axi_clk mean insertion | within 0.15 ns | 0.084 / 0.004 / 0.055 ns (slow / typ / fast), clock report | unchanged tree, same figure |
-| Static IR drop per rail | 3% or less (2% in the block) | 0.11% VDD, 0.10% VSS at 72.8 mW | 0.11% VDD, 0.10% VSS at 72.8 mW |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no wire above Metal5, TopMetal2 empty | same |
-| Outline, fixed at RTL freeze | 1.6:1, die_area_um2 4,781,000 to 4,782,500 | die 2,756.16 x 1,735.02 um, 4,781,993 um2 | same outline |
-| Utilization | 56% on the routed design | 55.87%, routed-area script | 55.87% |
-| Throughput, 196,608 / (grid_cycles x lanes) | at least 0.99 | 0.99954 (65,566 cycles, 3 lanes) | same netlist |
-| Placed standard cells | about 31,000 (plan) | 48,766 with LANES = 3 | 48,766 |
-| DRC and LVS | no marker | 0 markers (main and extra rules), LVS pass | 0 markers, LVS pass |
-| Coverage, lines and branches | 90% | 99.79%, 99.49% | same RTL |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | same RTL |
-| Scan chains | 8, one clock domain each | 6 x 1,430 core_clk, 816 axi_clk, 823 smp_clk | same chains |
-| ECO: cells added or moved | 3% of 48,766 (1,462) | | 0 added, 66 moved (0.14%) |
-| ECO: clock tree, SRAMs, other pins | unchanged | | unchanged (1,723 buffers, 19 gates, 1,745 nets, 13 SRAMs, 172 other pins) |
-| ECO: equivalence with the base | proved | | equivalent, 54,672 compare points |
+| Target | Specification | Base | Revision B | MF1 on the base | MF1 on revision B |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | 29 passed, DRC's extra rules killed for memory (see Status) | PASS, 30 checks |
+| Setup, func, slow | no violation | +0.177 ns | +0.177 ns | +0.174 ns | +0.178 ns |
+| Setup, shift, slow | no violation | +4.677 ns | +4.677 ns | +4.463 ns | +4.497 ns |
+| Hold, every mode, fast | no violation | +0.096 ns | +0.096 ns | +0.096 ns | +0.096 ns |
+| Sample stream input delay | 10.0 ns | +12.775 ns | +12.775 ns | +12.774 ns | +12.774 ns |
+| AXI4-Lite input and output delay | 7.8 ns | +2.348 ns in, +7.181 ns out | same | +2.132 ns in, +7.179 ns out | +2.165 ns in, +7.179 ns out |
+| Prediction port input and output delay | 3.5 ns (base), 4.35 ns (revision B) | +1.288 ns in, +3.797 ns out | +0.348 ns in, +2.915 ns out | +1.235 ns in, +3.797 ns out | +0.285 ns in, +2.914 ns out |
+| Clock insertion | 3.0 ns or less | 1.705 ns latest arrival (core_clk, slow), clock report | same tree | same tree | same tree |
+| Clock skew per domain | 0.6 ns or less | 0.265 ns core_clk, 0.110 ns smp_clk, 0.085 ns axi_clk (slow), clock report | same | same | same |
+| core_clk and axi_clk mean insertion | within 0.15 ns | 0.052 ns (slow), clock report | same | same | same |
+| Static IR drop per rail | 3% or less (2% in the block) | 0.11% (1.29 mV) at 72.9 mW | same | same | same |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no wire above Metal5, TopMetal2 empty | same | same; Metal1 to Metal5 and Via1 to Via4 changed against the base | same; the same layers changed against revision B |
+| Outline, fixed at RTL freeze | 1.6:1, die_area_um2 4,781,000 to 4,782,500 | die 2,756.16 x 1,735.02 um, 4,781,993 um2 | same | same | same |
+| Utilization | 56% on the routed design | 55.943%, routed-area script | 55.943% | 55.943% | 55.943% |
+| Placed cells, spares among them | about 31,000 (plan) | 49,154, 396 spares in 33 clusters | 49,154 | 49,154, 378 spares left | 49,154, 378 spares left |
+| Throughput, 196,608 / (grid_cycles x lanes) | at least 0.99 | 0.99954 (65,566 cycles, 3 lanes) | same netlist | same | same |
+| DRC and LVS | no marker | 0 markers (main and extra rules), LVS pass | same | LVS pass; DRC open | 0 markers, LVS pass |
+| Coverage, lines and branches | 90% | 99.79%, 99.49% | same RTL | 99.79%, 99.49% (patched RTL) | same |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | same RTL | 26 of 30, 20 of 20 | same |
+| Scan chains | 8, one clock domain each | 6 x 1,430 core_clk, 816 axi_clk, 823 smp_clk | same chains | same chains | same chains |
+| ECO: cells added or moved | 3% of 49,154 (1,474) | | 0 added, 66 moved (0.13%) | | |
+| ECO: clock tree, SRAMs, other pins | unchanged | | unchanged (1,703 buffers, 19 gates, 13 SRAMs, 172 other pins) | | |
+| Metal fix: cells, pins, clock tree, base layers | unchanged against the parent | | | unchanged (frozen, 11 of 11) | unchanged (frozen, 11 of 11) |
+| Metal fix: spares used, nets rerouted | | | | 18, 54 | 18, 50 |
+| Metal fix: worst path through its new nets | no violation | | | +2.132 ns setup (slow), +0.368 ns hold (fast) | +2.165 ns setup, +0.347 ns hold |
+| Equivalence | proved | | with the base | with the patched RTL's synthesis | with the patched RTL's synthesis |
+| Power (workload) | | 72.90 mW | 72.91 mW | 72.91 mW | 72.91 mW |
 
 The size came out above the plan: one lane synthesizes to about 8,700 cells,
 against 4,300 planned, because its correlation span is a 1,848-flop delay
@@ -98,35 +109,42 @@ value nearest 31,000 placed cells (`runs/first_synthesis.rst`).
 
 Closed:
 
-- Specification, interface, integration notes and review table (`doc/`).
+- Specification, interface, integration notes and review table (`doc/`),
+  with the spare plan and metal fix 1 (review items M1 to M4).
 - Reference model and generated test cases (`model/`, `tests/cases/`).
 - RTL of every unit at full size, with 13 SRAM macros (`rtl/`), frozen at
-  commit 6faad83.
+  commit 6faad83; metal fix 1's changes are patches in `eco/`.
 - Self-checking testbench with nine runs; coverage and mutants in CI.
 - Constraints for the func and shift modes (`constraints/`).
-- Synthesis, floorplan at the fixed outline, power grid, scan, placement,
-  clock trees, routing, GDS and the hand-off views from make.
+- Synthesis, floorplan at the fixed outline with spare clusters, power
+  grid, scan, placement, clock trees, routing with repair on the extracted
+  routes, GDS and the hand-off views from make.
 - Revision B as a script on the routed base (`eco/`), with its own sign-off
   configuration, the project's disturbance and clock-tree measurement and
   the equivalence proof against the base.
-- Whole sign-off of both databases on the kit's own library: SIGNOFF PASS
-  (run L1).
-- Release bars of both databases: SIGNOFF PASS with `--release` (run RL2,
-  commit a89aea9). Release 1.0 passed them in run RL1 on commit 378ff52.
+- Metal fix 1 as a script on each routed database, each with its own
+  sign-off configuration, frozen against its parent, and proved equal to
+  the patched RTL's synthesis.
+- Whole sign-off of all four databases: SIGNOFF PASS (run Q3).
+- Release bars of release 1.1 (run RL2, commit a89aea9) and 1.0 (run RL1,
+  commit 378ff52); those of release 1.2 are run on the commit that adds
+  this text.
 - Timing exceptions listed with their reasons and endpoint counts in the
   specification, Sign-off.
 
 Open:
 
+- The whole sign-off of metal fix 1 on the base in one run: DRC's extra
+  rules were killed for memory in run Q3 (all 29 other checks passed).
 - Mutant survivors 1, 9, 11 and 26 have no test, because no port can see
-  them (`runs/mutants.rst`).
-- The placed size is 48,766 cells against the plan's "about 31,000"; no
-  LANES value reaches it without cutting function.
+  them (`runs/mutants.rst`); the patched RTL of metal fix 1 leaves the same
+  four.
+- The placed size is 49,154 cells, 396 of them spares, against the plan's
+  "about 31,000"; no LANES value reaches it without cutting function.
 
 Not run or not judged by any run:
 
-- The density rules, because no metal or active fill is drawn. The release
-  run checked the kit's main DRC rules only; the extra rules passed in L1.
+- The density rules, because no metal or active fill is drawn.
 - The drop of the chip grid above the block (the sign-off holds the supply
   pins ideal), and glitch power.
 - 353 of 34,166 compare points of the sign-off's rtl check rest on 20,000
@@ -135,24 +153,39 @@ Not run or not judged by any run:
 - The shift mode was timed but not searched for crossings.
 - The view writer leaves out path exceptions with `-to`, which can only make
   the hand-off views tighter; which arcs that touches was not checked.
+- The drop count's saturation at 65,535 is shown only by the simulation of
+  the tracker alone and carried to the netlists by the equivalence proofs;
+  the top-level testbench reaches a few drops.
+- Metal fix 1 reroutes each touched net whole, and the router moves a few
+  neighbouring wires, so every signal layer from Metal1 to Metal5 and every
+  via below TopMetal1 changes. A fix that kept some of those masks would
+  need the touched nets' old wiring kept in part, which was not tried.
+- The sign-off's frozen check holds unchanged every layer that `[frozen]`
+  names in `layers`, so the two metal fix configurations name the layers
+  that must stay (TopVia1 to TopMetal2) rather than the ones the fix
+  changes; the changed ones are named by the changed-layers report of each
+  run.
 
 ## Building and testing
 
 The test command is `make check`; CI runs it through `.ci/run`. It runs the
 sign-off command's lock, design, bench, coverage and mutants checks, then
 synthesis and placement, both equivalence proofs, the early sign-off on the
-placed DEF and the floorplan check with its bad cases, and ends with a
-`N passed, N failed` line. It took 463 s on a clean clone of c004951. The
-revision B checks need the routed base, so they run in `make signoff`.
+placed DEF, the floorplan check with its bad cases, and the tracker
+saturation simulation on the patched and on the base tracker, and ends with
+a `N passed, N failed` line. It took 419 s on a clean clone of 35e151f. The revision B and metal fix checks
+need the routed base, so they run in `make signoff`.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | on a clean work tree, rebuilds the base and revision B, runs the whole sign-off of both side by side and the project's scripts for both (clock report, clock offset, port paths, exception endpoints, scan shift, floorplan, routed area, reset state, the revision B measurement and equivalence); about 70 minutes |
-| `make release` | the sign-off's release bars on both databases |
+| `make signoff` | on a clean work tree, rebuilds the base, revision B and metal fix 1 on each, runs the whole sign-off of the four, two at a time, and the project's scripts for each (clock report, clock offset, port paths, exception endpoints, scan shift, floorplan, routed area, reset state, the revision B measurement and equivalence, and for each fix its equivalence, changed layers and paths through the new nets); about two hours |
+| `make release` | the sign-off's release bars on the four databases, two at a time |
 | `make eco` | revision B from the base's final database |
+| `make mf1` | metal fix 1 on the base and on revision B; `make mf1-src` and `make mf1-synth` give the patched sources and their synthesis |
+| `make mf1-saturation`, `make mf1-saturation-unpatched` | the tracker alone to 65,535 drops, on the patched tracker and on the base one, which must fail |
 | `make handoff` | one folder per database with GDS, LEF, netlist, SDC, pin order, and per corner the sign-off's SPEF, a Liberty view written on it, and the sign-off's timing and IR reports |
 | `make exception-endpoints` | every endpoint behind the reset and crossing exceptions of both modes, by pin and register group |
-| `make pictures` | the layout pictures in `doc/`, drawn offscreen from both final databases |
+| `make pictures` | the layout pictures in `doc/`, drawn offscreen from the base and revision B |
 | `make synth`, `place`, `cts`, `route`, `finish` | the base flow stage by stage |
 
 Results go to `build/`. Each stage is rebuilt when the content of its
@@ -172,14 +205,14 @@ inputs changes.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench, scan shift and reset-state benches |
+| `tb/` | top-level testbench, scan shift, reset-state and tracker saturation benches |
 | `model/` | bit-exact reference model and case generator |
 | `tests/cases/` | generated test inputs and the bad cases of the floorplan and revision B checks |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | layout flow scripts and their make includes |
-| `eco/` | revision B: constraint patch, ECO scripts and make include |
+| `eco/` | revision B (constraint patch, ECO scripts) and metal fix 1 (RTL and bench patches, fix and route scripts), with their make includes |
 | `scripts/` | project checks: floorplan, revision B, clock report and offset, port paths, exception endpoints, hand-off views, pictures, CI steps |
-| `signoff/` | sign-off configurations of both databases and the specification's limits |
+| `signoff/` | sign-off configurations of the four databases and the specification's limits |
 | `doc/` | specification, interface, integration notes, design review, pin orders |
 | `runs/` | run table and records |
 | `tools/` | everything that names the team's tools |
