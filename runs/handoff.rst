@@ -133,3 +133,15 @@ and the power of the testbench's workload. Both databases read the same::
 
 Against the 3% limit, 2.89% of the rail is left to the chip grid above the
 block pins. The drop of that grid was not analysed.
+
+Release 1.2
+-----------
+
+Run H2 is ``make handoff`` on commit 15efaa4 in the work folder of run Q3,
+after that run, and took 63 s. It wrote four folders, ``base``,
+``revision_b``, ``mf1_base`` and ``mf1_revision_b``, each with the files
+above; the metal fix folders carry the equivalence logs of their netlists
+against the patched RTL's synthesis. In the view of the fix on the base,
+the slow corner's worst core_clk setup slack is +0.175 ns against the
+sign-off's +0.174 ns. The other views were not compared line by line with
+the sign-off in this release.
