@@ -273,3 +273,14 @@ ideal clocks before the tree. Area is the standard-cell area without fill.
      - 
      - same DEF and netlist as L1
      - release
+   * - RL3 release bars
+     - 2d761ad (databases of Q3)
+     - 3
+     - release sign-off of all four, SIGNOFF PASS
+     - +0.174 to +0.178 (sign-off)
+     - 0
+     - +0.096 (fast), all four
+     - 0
+     - 0, all four (main rules)
+     - 49,154 cells, 55.943%
+     - release

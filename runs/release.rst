@@ -1,6 +1,35 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+RL3 is ``make release`` on commit 2d761ad, run in the work folder of run Q3
+after that commit was pulled. ``make finish eco mf1 mf1-synth`` found every
+stage up to date, so the databases of Q3 were taken as built. The sign-off
+then ran with ``--release`` in two waves of two configurations, with four
+jobs each: the base and revision B from 01:25 to 01:47, the two metal fixes
+from 01:47 to 02:13.
+
+::
+
+   SIGNOFF PASS hematite_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS hematite_acq_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS hematite_acq_mf1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS hematite_acq_eco_mf1: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 896 s   (hematite_acq_mf1)
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record      18 of 18 items passed, 0 s
+
+The record check compared every figure with ``runs/signoff.csv`` from Q3.
+The release DRC of the fix on the base ran the main rules, and passed. Its
+extra rules, which Q3 lost to memory, were not part of this run.
+
+B11 is ``make finish eco`` on a clean clone of a89aea9, the release 1.1
+commit. It wrote the base and revision B ``final.def`` and the base
+``final.v`` byte for byte as run L1 did (sha256 fe870d4d..., 2d96e951...,
+720ecbdc...), so release 1.1 stays buildable.
+
 Release 1.1
 -----------
 

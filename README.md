@@ -42,8 +42,13 @@ database is not signed off by this run. `make signoff` now runs the
 sign-offs two at a time, and a DRC run of that database alone is recorded
 in `runs/metal_fix_1.rst`.
 
-The release bars (`make release`) are run on the commit that adds this
-text, and the README names it as release 1.2 once they pass.
+The release commit is 2d761ad. `make release` on it, with the databases of
+Q3 and every stage up to date, gave SIGNOFF PASS with `--release` for all
+four configurations, the fix on the base included (run RL3,
+`runs/release.rst`). The release DRC runs the kit's main rules only; the
+extra rules passed in Q3 on the other three databases, and their run on the
+fix on the base is recorded in `runs/metal_fix_1.rst`. Later commits change
+only the documents.
 
 Release 1.1 (commit a89aea9, runs L1 and RL2) and release 1.0 (commit
 378ff52, runs F3 and RL1) are the previous releases. `make finish eco` on a
@@ -126,9 +131,9 @@ Closed:
   sign-off configuration, frozen against its parent, and proved equal to
   the patched RTL's synthesis.
 - Whole sign-off of all four databases: SIGNOFF PASS (run Q3).
-- Release bars of release 1.1 (run RL2, commit a89aea9) and 1.0 (run RL1,
-  commit 378ff52); those of release 1.2 are run on the commit that adds
-  this text.
+- Release bars of all four databases: SIGNOFF PASS with `--release` (run
+  RL3, commit 2d761ad). Release 1.1 passed them in run RL2 on a89aea9 and
+  release 1.0 in run RL1 on 378ff52.
 - Timing exceptions listed with their reasons and endpoint counts in the
   specification, Sign-off.
 
@@ -173,7 +178,7 @@ sign-off command's lock, design, bench, coverage and mutants checks, then
 synthesis and placement, both equivalence proofs, the early sign-off on the
 placed DEF, the floorplan check with its bad cases, and the tracker
 saturation simulation on the patched and on the base tracker, and ends with
-a `N passed, N failed` line. It took 419 s on a clean clone of 35e151f. The revision B and metal fix checks
+a `N passed, N failed` line. It took 381 s on a clean clone of f648d07. The revision B and metal fix checks
 need the routed base, so they run in `make signoff`.
 
 | Target | What it does |
