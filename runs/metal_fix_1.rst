@@ -195,3 +195,16 @@ and +2.165 and +0.347 ns on revision B's. Against their parents the fixes
 cost the AXI input 0.18 to 0.22 ns, through the ID logic, and ``pred_ready``
 0.05 to 0.06 ns, from the extra load of the rerouted count bits near the
 carry chain. Power and IR did not move.
+
+Q3D, the DRC of the fix on the base alone
+-----------------------------------------
+
+Run Q3D is ``signoff run signoff/hematite_acq_mf1.toml --only drc`` on Q3's
+database of the fix on the base, in Q3's work folder, started at 01:18 with
+two jobs. By 02:26 its front-end, back-end and well decks had written their
+reports with no marker (``front.lyrdb``, ``back.lyrdb``, ``wells.lyrdb``:
+0 items each). The extra rules were still running, so this run gave no
+verdict before the release was recorded. The extra rules of that database
+are therefore not judged. The release DRC of run RL3, main rules, passed on
+it.
+

@@ -47,7 +47,7 @@ Q3 and every stage up to date, gave SIGNOFF PASS with `--release` for all
 four configurations, the fix on the base included (run RL3,
 `runs/release.rst`). The release DRC runs the kit's main rules only; the
 extra rules passed in Q3 on the other three databases, and their run on the
-fix on the base is recorded in `runs/metal_fix_1.rst`. Later commits change
+fix on the base had not ended when this was written (`runs/metal_fix_1.rst`). Later commits change
 only the documents.
 
 Release 1.1 (commit a89aea9, runs L1 and RL2) and release 1.0 (commit
@@ -140,7 +140,10 @@ Closed:
 Open:
 
 - The whole sign-off of metal fix 1 on the base in one run: DRC's extra
-  rules were killed for memory in run Q3 (all 29 other checks passed).
+  rules were killed for memory in run Q3 (all 29 other checks passed). Its
+  main DRC rules passed in run RL3, and a run of its extra rules alone (Q3D)
+  had not ended when this release was recorded. The two-wave `make signoff`
+  has not yet run end to end.
 - Mutant survivors 1, 9, 11 and 26 have no test, because no port can see
   them (`runs/mutants.rst`); the patched RTL of metal fix 1 leaves the same
   four.
