@@ -1,7 +1,12 @@
 #!/usr/bin/env python3
 """Holds every routed net of an ECO DEF as fixed special wiring, so that the
 router lays only the nets that the ECO left unrouted, and splices that new
-wiring back into the ECO DEF."""
+wiring back into the ECO DEF.
+
+With --parent, a net that the ECO only gave new loads keeps its parent
+wiring: the router lays a tap from the new loads to a pin placed on that
+wiring, and the splice adds the tap to the parent wiring. Nets that lost a
+load, and new nets, are routed whole."""
 import argparse
 import os
 import re
@@ -101,17 +106,251 @@ def released_names(path):
     return {line.strip() for line in open(path) if line.strip()}
 
 
+def connections(header):
+    return re.findall(r"\( (\S+) (\S+) \)", header)
+
+
+def placements(text):
+    """Lower-left corner, orientation and master of each placed component."""
+    found = {}
+    for entry in split_def(text, "COMPONENTS")[1]:
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        if place:
+            found[entry.split()[1]] = (int(place.group(1)), int(place.group(2)), place.group(3), entry.split()[2])
+    return found
+
+
+# TAPS ON PARENT WIRING
+TAP_LAYERS = ("Metal1", "Metal2", "Metal3")   # layers that a tap may land on
+TAP_GAP = 800                       # half the cut in the held wiring at the tap pin
+TAP_PIN = 400                       # half the tap pin's length along the wire
+TAP_CLEAR = 600                     # from the cut to the wire's other points and vias
+
+
+def wiring_points(statements):
+    """Points and patch boxes of each layer, which a cut must keep clear of."""
+    points = {}
+    for statement in statements:
+        layer = statement.split()[0]
+        coords = []
+        for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*) \)", statement):
+            x = coords[-1][0] if x == "*" else int(x)
+            y = coords[-1][1] if y == "*" else int(y)
+            coords.append((x, y))
+        via, patch = VIA.match(statement), PATCH.match(statement)
+        if patch:
+            x, y, *box = (int(v) for v in patch.groups()[1:])
+            points.setdefault(layer, []).append((x + box[0], y + box[1], x + box[2], y + box[3]))
+        elif via:
+            x, y = int(via.group(2)), int(via.group(3))
+            for level in (layer, LAYERS[LAYERS.index(layer) + 1]):
+                points.setdefault(level, []).append((x, y, x, y))
+        else:
+            for x, y in coords:
+                points.setdefault(layer, []).append((x, y, x, y))
+    return points
+
+
+def output_pins(lef_paths):
+    """Size and output pin rectangles (Metal1, DEF units) of each cell."""
+    cells = {}
+    for path in lef_paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro, pin = words[1], None
+                cells[macro] = {"size": None, "outputs": {}}
+            elif macro and words[0] == "SIZE":
+                cells[macro]["size"] = (round(float(words[1]) * 1000), round(float(words[3]) * 1000))
+            elif macro and words[0] == "PIN":
+                pin = [words[1], False, None]
+            elif pin and words[0] == "DIRECTION":
+                pin[1] = words[1].rstrip(";") == "OUTPUT"
+            elif pin and words[0] == "LAYER":
+                pin[2] = words[1]
+            elif pin and pin[1] and pin[2] == "Metal1" and words[0] == "RECT":
+                cells[macro]["outputs"].setdefault(pin[0], []).append(tuple(round(float(v) * 1000) for v in words[1:5]))
+            elif pin and words[0] == "END" and words[1:2] == [pin[0]]:
+                pin = None
+    return cells
+
+
+def placed_box(box, place, size):
+    """A cell's rectangle in DEF coordinates, for the four row orientations."""
+    (x, y, orient), (w, h) = place, size
+    x1, y1, x2, y2 = box
+    if orient in ("S", "FN"):
+        x1, x2 = w - x2, w - x1
+    if orient in ("S", "FS"):
+        y1, y2 = h - y2, h - y1
+    return (x + x1, y + y1, x + x2, y + y2)
+
+
+PIECE_LAYERS = ("Metal1", "Metal2", "Metal3")
+
+
+def wiring_shapes(statements):
+    """Rectangles on Metal1 to Metal3 of each statement, a via on both of its
+    layers: what is joined while the tap's layers are made."""
+    shapes = []
+    for statement in statements:
+        layer = statement.split()[0]
+        segment, via, patch = SEGMENT.match(statement), VIA.match(statement), PATCH.match(statement)
+        boxes = []
+        if segment:
+            x1, y1 = int(segment.group(2)), int(segment.group(3))
+            x2 = x1 if segment.group(4) == "*" else int(segment.group(4))
+            y2 = y1 if segment.group(5) == "*" else int(segment.group(5))
+            half = WIRE_WIDTH[layer] // 2
+            boxes = [(layer, min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)]
+        elif via:
+            x, y = int(via.group(2)), int(via.group(3))
+            boxes = [(level, x - 100, y - 100, x + 100, y + 100)
+                     for level in (layer, LAYERS[LAYERS.index(layer) + 1])]
+        elif patch:
+            x, y, *box = (int(v) for v in patch.groups()[1:])
+            boxes = [(layer, x + box[0], y + box[1], x + box[2], y + box[3])]
+        shapes.append([box for box in boxes if box[0] in PIECE_LAYERS])
+    return shapes
+
+
+def driver_piece(statements, driver_boxes):
+    """Indices of the statements joined to the driver's pin on Metal1 to Metal3.
+    A gate on that piece is guarded by the driver's diffusion at every step."""
+    shapes = wiring_shapes(statements)
+    def touch(a, b):
+        return a[0] == b[0] and a[1] <= b[3] and b[1] <= a[3] and a[2] <= b[4] and b[2] <= a[4]
+    piece = {i for i, boxes in enumerate(shapes)
+             if any(touch(box, ("Metal1", *pin)) for box in boxes for pin in driver_boxes)}
+    grown = True
+    while grown:
+        grown = False
+        for i, boxes in enumerate(shapes):
+            if i not in piece and any(touch(a, b) for a in boxes for j in piece for b in shapes[j]):
+                piece.add(i)
+                grown = True
+    return piece
+
+
+def tap_point(statements, target, allowed=None):
+    """The point of a Metal2 or Metal3 run nearest the new loads, at least the
+    cut and its clearance away from the run's ends and from every other point
+    of the net on that layer. Returns the statement's index, layer, point and
+    whether the run is horizontal, or None."""
+    points = wiring_points(statements)
+    reach = TAP_GAP + TAP_CLEAR
+    best = None
+    for index, statement in enumerate(statements):
+        segment = SEGMENT.match(statement)
+        if not segment or segment.group(1) not in TAP_LAYERS or (allowed is not None and index not in allowed):
+            continue
+        layer, x1, y1, x2, y2 = segment.groups()
+        x1, y1 = int(x1), int(y1)
+        x2 = x1 if x2 == "*" else int(x2)
+        y2 = y1 if y2 == "*" else int(y2)
+        horizontal = y1 == y2
+        low, high = sorted((x1, x2) if horizontal else (y1, y2))
+        for along in range(low + reach, high - reach + 1, 60):
+            x, y = (along, y1) if horizontal else (x1, along)
+            clear = all(max(bx1 - x, x - bx2, 0) + max(by1 - y, y - by2, 0) >= reach
+                        for bx1, by1, bx2, by2 in points.get(layer, []))
+            if not clear:
+                continue
+            distance = abs(x - target[0]) + abs(y - target[1])
+            if best is None or distance < best[0]:
+                best = (distance, index, layer, x, y, horizontal)
+    return best[1:] + (best[0],) if best else None
+
+
+def cut_statement(statement, x, y, horizontal):
+    """The special wiring of one run with a cut of twice TAP_GAP at the point."""
+    layer, x1, y1, x2, y2 = SEGMENT.match(statement).groups()
+    x1, y1 = int(x1), int(y1)
+    x2 = x1 if x2 == "*" else int(x2)
+    y2 = y1 if y2 == "*" else int(y2)
+    width = WIRE_WIDTH[layer]
+    if horizontal:
+        low, high = sorted((x1, x2))
+        return [f"{layer} {width} ( {low - width // 2} {y} ) ( {x - TAP_GAP} {y} )",
+                f"{layer} {width} ( {x + TAP_GAP} {y} ) ( {high + width // 2} {y} )"]
+    low, high = sorted((y1, y2))
+    return [f"{layer} {width} ( {x} {low - width // 2} ) ( {x} {y - TAP_GAP} )",
+            f"{layer} {width} ( {x} {y + TAP_GAP} ) ( {x} {high + width // 2} )"]
+
+
+def tapped_nets(nets, parent_nets, released, places, cells):
+    """Unrouted nets whose parent wiring reaches every old pin and that only
+    gained pins: their taps, as (net, tap net, new pins, statement index,
+    layer, point, horizontal, distance). A tap lands on the piece of wiring
+    that joins the driver below Metal4, so that no new gate hangs on a long
+    run without the driver's diffusion while the lower layers are made (the
+    antenna rule) where that piece has a run long enough for a cut. A net
+    with no such run anywhere is routed whole."""
+    taps = []
+    for entry in nets:
+        name = net_name(entry)
+        header, statements = routing_of(entry)
+        parent = parent_nets.get(name)
+        if statements or name in released or parent is None:
+            continue
+        old, new = connections(routing_of(parent)[0]), connections(header)
+        parent_wiring = routing_of(parent)[1]
+        if not parent_wiring or not set(old) < set(new):
+            continue
+        gained = [pin for pin in new if pin not in old]
+        located = [places[inst] for inst, _ in gained if inst in places]
+        if len(located) != len(gained):
+            raise ValueError(f"net {name}: a new load is not placed")
+        target = (sum(x for x, *_ in located) // len(located), sum(y for _, y, *_ in located) // len(located))
+        drivers = [placed_box(box, places[inst][:3], cells[places[inst][3]]["size"])
+                   for inst, pin in old if inst in places and places[inst][3] in cells
+                   for box in cells[places[inst][3]]["outputs"].get(pin, [])]
+        point = tap_point(parent_wiring, target, driver_piece(parent_wiring, drivers)) if drivers else None
+        if point is None:
+            # A driver whose piece below Metal4 is only its via stack, as at a
+            # port buffer: the tap goes to the nearest run, where the antenna
+            # check judges it.
+            point = tap_point(parent_wiring, target)
+        if point is None:
+            continue
+        taps.append((name, f"mf1_tap_{len(taps)}", gained, *point))
+    return taps
+
+
 def hold(args):
     text = open(args.eco_def).read()
     head, nets, tail = split_def(text, "NETS")
     released = released_names(args.release)
     before_special, specials, _ = split_def(head, "SPECIALNETS")
     special_tail = head[re.search(r"^END SPECIALNETS\n", head, re.M).end():]
-    held, open_nets = [], []
+    taps = []
+    if args.parent:
+        parent_nets = {net_name(entry): entry for entry in split_def(open(args.parent).read(), "NETS")[1]}
+        taps = tapped_nets(nets, parent_nets, released, placements(text), output_pins(args.lef or []))
+    tapped = {tap[0]: tap for tap in taps}
+    held, open_nets, pins = [], [], []
     for entry in nets:
         name = net_name(entry)
         header, statements = routing_of(entry)
-        if name in released:
+        if name in tapped:
+            _, tap_net, gained, index, layer, x, y, horizontal, _ = tapped[name]
+            parent_header, parent_wiring = routing_of(parent_nets[name])
+            wiring = []
+            for position, statement in enumerate(parent_wiring):
+                wiring += (cut_statement(statement, x, y, horizontal) if position == index
+                           else special_statements([statement], name))
+            held.append(parent_header + "\n      + ROUTED " + "\n      NEW ".join(wiring) + " ;\n")
+            loads = " ".join(f"( {inst} {pin} )" for inst, pin in gained)
+            open_nets.append(f"    - {tap_net} ( PIN {tap_net} ) {loads} + USE SIGNAL ;\n")
+            width = WIRE_WIDTH[layer] // 2
+            box = (f"( {-TAP_PIN} {-width} ) ( {TAP_PIN} {width} )" if horizontal
+                   else f"( {-width} {-TAP_PIN} ) ( {width} {TAP_PIN} )")
+            pins.append(f"    - {tap_net} + NET {tap_net} + DIRECTION INPUT + USE SIGNAL\n"
+                        f"      + LAYER {layer} {box}\n      + FIXED ( {x} {y} ) N ;\n")
+        elif name in released:
             open_nets.append(header + " ;\n")
         elif statements:
             wiring = special_statements(statements, name)
@@ -119,14 +358,22 @@ def hold(args):
         else:
             open_nets.append(entry)
     specials = specials + held
+    if pins:
+        before_pins, pin_entries, after_pins = split_def(before_special, "PINS")
+        pin_entries += pins
+        before_special = before_pins + f"PINS {len(pin_entries)} ;\n" + "".join(pin_entries) + "END PINS\n" + after_pins
     with open(args.out, "w") as out:
         out.write(before_special)
         out.write(f"SPECIALNETS {len(specials)} ;\n" + "".join(specials) + "END SPECIALNETS\n")
         out.write(special_tail)
         out.write(f"NETS {len(open_nets)} ;\n" + "".join(open_nets) + "END NETS\n")
         out.write(tail)
+    if args.taps:
+        with open(args.taps, "w") as out:
+            out.write("# net, tap net, layer, x and y, and distance to the new loads (DEF units), a line a tapped net\n")
+            out.write("".join(f"{t[0]} {t[1]} {t[4]} {t[5]} {t[6]} {t[8]}\n" for t in taps))
     print(f"HOLD {len(held)} routed nets held as special wiring, {len(open_nets)} nets left to route, "
-          f"{len(released)} of them released from their base wiring")
+          f"{len(taps)} of them taps on parent wiring, {len(released)} released from their base wiring")
 
 
 def splice(args):
@@ -139,9 +386,24 @@ def splice(args):
     if components[args.eco_def] != components[args.routed_def]:
         raise ValueError("the router changed the components; only wiring may come back")
     released = released_names(args.release)
+    taps = {}
+    if args.taps:
+        parent_nets = {net_name(entry): entry for entry in split_def(open(args.parent).read(), "NETS")[1]}
+        for line in open(args.taps):
+            if line.startswith("#") or not line.strip():
+                continue
+            name, tap_net = line.split()[:2]
+            tap_wiring = routing_of(routed.get(tap_net, ""))[1] if tap_net in routed else []
+            if not tap_wiring:
+                raise ValueError(f"tap {tap_net} of net {name} is unrouted")
+            taps[name] = routing_of(parent_nets[name])[1] + tap_wiring
     merged, filled = [], 0
     for entry in nets:
         name = net_name(entry)
+        if name in taps:
+            merged.append(routing_of(entry)[0] + "\n      + ROUTED " + "\n      NEW ".join(taps[name]) + " ;\n")
+            filled += 1
+            continue
         if (routing_of(entry)[1] and name not in released) or name not in routed:
             merged.append(entry)
             continue
@@ -189,7 +451,13 @@ def release(args):
     clock_nets = {net_name(entry) for entry in split_def(open(args.eco_def).read(), "NETS")[1]
                   if "+ USE CLOCK" in routing_of(entry)[0]}
     report = open(args.report).read()
-    named = set(re.findall(r"net:(\S+)", report))
+    tap_of = {}
+    if args.taps:
+        for line in open(args.taps):
+            if line.strip() and not line.startswith("#"):
+                tap_of[line.split()[1]] = line.split()[0]
+    # A tap in violation sends its net back to a whole route.
+    named = {tap_of.get(name, name) for name in re.findall(r"net:(\S+)", report)}
     if "violation type" in report and not named:
         raise ValueError(f"{args.report} names no net for its violations")
     released = released_names(args.release) if args.release and os.path.exists(args.release) else set()
@@ -197,11 +465,11 @@ def release(args):
     if frozen:
         raise ValueError(f"violations on frozen clock nets {frozen[:5]}")
     entries = split_def(open(args.eco_def).read(), "NETS")[1]
-    opened = {net_name(entry) for entry in entries if not routing_of(entry)[1]}
+    opened = {net_name(entry) for entry in entries if not routing_of(entry)[1]} - set(tap_of.values())
     blocking = set()
     crowded = []
     for kind, sources, *box, layer in VIOLATION.findall(report):
-        if set(re.findall(r"net:(\S+)", sources)) <= opened | released:
+        if {tap_of.get(name, name) for name in re.findall(r"net:(\S+)", sources)} <= opened | released:
             crowded.append((LAYERS.index(layer), *(round(float(v) * 1000) for v in box)))
     margin = round(NEIGHBOURHOOD_UM * 1000)
     if crowded:
@@ -229,17 +497,23 @@ def main():
     step.add_argument("eco_def")
     step.add_argument("out")
     step.add_argument("--release")
+    step.add_argument("--parent", help="parent DEF: nets that only gained loads keep its wiring and get taps")
+    step.add_argument("--taps", help="file that lists the taps")
+    step.add_argument("--lef", action="append", help="cell LEF, for the drivers' pins")
     step.set_defaults(run=hold)
     step = steps.add_parser("splice")
     step.add_argument("eco_def")
     step.add_argument("routed_def")
     step.add_argument("out")
     step.add_argument("--release")
+    step.add_argument("--parent")
+    step.add_argument("--taps")
     step.set_defaults(run=splice)
     step = steps.add_parser("release")
     step.add_argument("eco_def")
     step.add_argument("report")
     step.add_argument("release")
+    step.add_argument("--taps")
     step.set_defaults(run=release)
     args = parser.parse_args()
     args.run(args)

@@ -1,4 +1,4 @@
-.PHONY: mf1-src mf1-synth mf1 mf1-base mf1-eco mf1-base-equivalence mf1-eco-equivalence
+.PHONY: mf1-src mf1-synth mf1 mf1-base mf1-eco mf1-base-equivalence mf1-eco-equivalence check-taps
 
 # METAL FIX 1 SOURCES
 # A copy of the RTL, bench and model with the fix's patches applied, and a
@@ -39,7 +39,7 @@ mf1-synth: $(MF1_SYNTH_NETLIST)
 # FIX ON EACH ROUTED DATABASE
 # The same script on the base and on revision B, each in a folder of its own
 # under the parent's constraints. It reconnects spare cells only, and the
-# router lays the touched nets again around the parent's wiring.
+# router lays the new wiring around the parent's, which it holds.
 # $(1) variant, $(2) parent database, $(3) constraints, $(4) parent's GDS
 define mf1_database
 MF1_$(1) := $(MF1_DIR)/$(1)
@@ -54,18 +54,40 @@ $(MF1_DIR)/$(1)/placed.def: $(STAMPS)/mf1-$(1)-fix.sha
 	BUILD_DIR=$(MF1_DIR)/$(1) SDC=$(3) $$(call layout,eco/mf1.tcl,$(MF1_DIR)/$(1)/mf1.log)
 	@grep '^MF1' $(MF1_DIR)/$(1)/mf1.log
 
-STAMP_INPUTS_mf1-$(1)-route = $(MF1_DIR)/$(1)/placed.def flow/config.tcl eco/mf1_route.tcl
-STAMP_COMMAND_mf1-$(1)-route = $$(LAYOUT_COMMAND) eco/mf1_route.tcl
+# The parent's wiring is held as fixed special wiring (eco/hold_wires.py), and
+# the router lays on Metal1 to Metal3 only the new nets, the nets that lost a
+# load, and a tap from the new loads of each kept net to a pin cut into that
+# net's parent wiring. The splice adds each tap to the parent wiring. Where
+# the router leaves a violation, the held nets in it are routed again whole,
+# up to three rounds, and a tap in it sends its net to a whole route.
+STAMP_INPUTS_mf1-$(1)-route = $(MF1_DIR)/$(1)/placed.def $(patsubst %.odb,%.def,$(2)) flow/config.tcl \
+  eco/hold_wires.py eco/mf1_route.tcl eco/routed_db.tcl
+STAMP_COMMAND_mf1-$(1)-route = $$(LAYOUT_COMMAND) eco/mf1_route.tcl $$(ECO_ROUTE_ROUNDS)
 $(STAMPS)/mf1-$(1)-route.sha: $(MF1_DIR)/$(1)/placed.def
 
 $(MF1_DIR)/$(1)/route.odb: $(STAMPS)/mf1-$(1)-route.sha
-	BUILD_DIR=$(MF1_DIR)/$(1) $$(call layout,eco/mf1_route.tcl,$(MF1_DIR)/$(1)/route.log)
-	@test -f $(MF1_DIR)/$(1)/route_drc.rpt -a -f $(MF1_DIR)/$(1)/route_antennas.rpt || \
-	  { echo "FAIL the router wrote no violation or antenna report"; exit 1; }
-	@! grep -q 'violation type' $(MF1_DIR)/$(1)/route_drc.rpt || \
-	  { head -n 20 $(MF1_DIR)/$(1)/route_drc.rpt; echo "FAIL the router left violations"; exit 1; }
-	@test ! -s $(MF1_DIR)/$(1)/route_antennas.rpt || \
-	  { head -n 20 $(MF1_DIR)/$(1)/route_antennas.rpt; echo "FAIL antenna violations on the new wires"; exit 1; }
+	: > $(MF1_DIR)/$(1)/released.txt
+	@for round in $$$$(seq $$(ECO_ROUTE_ROUNDS)); do \
+	  python3 eco/hold_wires.py hold $(MF1_DIR)/$(1)/placed.def $(MF1_DIR)/$(1)/held.def \
+	    --parent $(patsubst %.odb,%.def,$(2)) --taps $(MF1_DIR)/$(1)/taps.txt --lef $$(MF1_CELL_LEF) \
+	    --release $(MF1_DIR)/$(1)/released.txt || exit 1; \
+	  rm -f $(MF1_DIR)/$(1)/route_drc.rpt; \
+	  echo "MF1 route round $$$$round"; \
+	  BUILD_DIR=$(MF1_DIR)/$(1) $$(call layout,eco/mf1_route.tcl,$(MF1_DIR)/$(1)/route_$$$$round.log); \
+	  test -f $(MF1_DIR)/$(1)/route_drc.rpt || { echo "FAIL the router wrote no violation report"; exit 1; }; \
+	  grep -q 'violation type' $(MF1_DIR)/$(1)/route_drc.rpt || break; \
+	  test $$$$round -lt $$(ECO_ROUTE_ROUNDS) || { echo "FAIL violations left after $$$$round rounds"; \
+	    head -n 20 $(MF1_DIR)/$(1)/route_drc.rpt; exit 1; }; \
+	  python3 eco/hold_wires.py release $(MF1_DIR)/$(1)/placed.def $(MF1_DIR)/$(1)/route_drc.rpt \
+	    $(MF1_DIR)/$(1)/released.txt --taps $(MF1_DIR)/$(1)/taps.txt || exit 1; \
+	done
+	python3 eco/hold_wires.py splice $(MF1_DIR)/$(1)/placed.def $(MF1_DIR)/$(1)/held_routed.def $(MF1_DIR)/$(1)/route.def \
+	  --release $(MF1_DIR)/$(1)/released.txt --parent $(patsubst %.odb,%.def,$(2)) --taps $(MF1_DIR)/$(1)/taps.txt
+	BUILD_DIR=$(MF1_DIR)/$(1) $$(call layout,eco/routed_db.tcl,$(MF1_DIR)/$(1)/routed_db.log)
+	@test -f $(MF1_DIR)/$(1)/route_antennas.rpt || { echo "FAIL no antenna report"; exit 1; }
+	@! grep -q VIOLATED $(MF1_DIR)/$(1)/route_antennas.rpt || \
+	  { grep -B30 VIOLATED $(MF1_DIR)/$(1)/route_antennas.rpt | grep 'Net:\|Pin:\|VIOLATED'; \
+	    echo "FAIL antenna violations on the new wires"; exit 1; }
 
 STAMP_INPUTS_mf1-$(1)-finish = $(MF1_DIR)/$(1)/route.odb $(3) $$(FINISH_SCRIPTS) scripts/pin_order.py
 STAMP_COMMAND_mf1-$(1)-finish = $$(STAMP_COMMAND_finish)
@@ -120,6 +142,7 @@ mf1-$(1)-clock-report: $(MF1_DIR)/$(1)/final.gds
 	  grep '^CLOCK' $(MF1_DIR)/$(1)/clock_report_final_$$(corner).log &&) true
 endef
 
+MF1_CELL_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 MF1_CHECKS := equivalence floorplan routed-area scan-shift layers new-logic port-paths clock-report
 MF1_SIGNOFF_OUT := $(BUILD)/signoff/mf1
 ECO_MF1_SIGNOFF_OUT := $(BUILD)/signoff/eco_mf1
@@ -130,3 +153,10 @@ $(eval $(call mf1_database,base,$(LAYOUT_DIR)/final.odb,constraints/func.sdc,$(F
 $(eval $(call mf1_database,eco,$(ECO_DIR)/final.odb,$(ECO_SDC),$(ECO_FINAL_GDS),$(ECO_MF1_SIGNOFF_OUT),north))
 
 mf1: mf1-base mf1-eco
+
+# TAP CASES
+# The hold, splice and release steps on a small layout written by the case
+# script: where a tap lands, the cut and the pin, the splice, and a failing
+# splice and a released tap.
+check-taps:
+	python3 tests/cases/taps/check_taps.py

@@ -372,8 +372,10 @@ move_pin $data_8 D $id_next_8
 move_pin $data_9 D $id_next_9
 
 # NEW WIRES
-# Every touched net loses its wiring, to be routed again. A new net longer
-# than the limit would need a spare buffer to repeat it.
+# Every touched net loses its wiring here. The route step gives each net that
+# only gained loads its parent wiring back, with a tap to the new loads, and
+# routes the others whole. A new net longer than the limit would need a spare
+# buffer to repeat it.
 set long_net 400.0
 foreach net $touched_nets {
   set x1 1e12; set y1 1e12; set x2 -1e12; set y2 -1e12

@@ -1,17 +1,28 @@
 source [file dirname [file dirname [file normalize [info script]]]]/flow/config.tcl
 
-# ROUTE OF THE TOUCHED NETS
-# The fixed database keeps every wire but those of the touched nets, which
-# the router lays again. It may move a neighbouring signal wire to make room,
-# and the changed-layers report lists every net whose wiring changed.
-read_db $build_dir/fixed.odb
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# HELD DESIGN OF METAL FIX 1
+# Every wire of the parent is special wiring here, so the router treats it as
+# fixed. It lays the new nets, the nets that lost a load, and a tap from each
+# new load of a kept net to a pin on that net's parent wiring. The fix changes
+# only Metal1 to Metal3 and Via1 and Via2, so those are its only layers here.
+set fix_signal_layers Metal2-Metal3
+set fix_top_layer Metal3
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $sram_masters {
+  read_lef $kit_dir/sg13g2_sram/lef/$master.lef
+}
+read_def $build_dir/held.def
+set_routing_layers -signal $fix_signal_layers -clock $fix_signal_layers
+
+# ROUTE
 dict for {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+  if {$layer in {Metal2 Metal3}} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 global_route -verbose
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer $fix_top_layer \
   -output_drc $build_dir/route_drc.rpt -verbose 1
-check_antennas -report_file $build_dir/route_antennas.rpt
-write_db $build_dir/route.odb
-write_def $build_dir/route.def
+write_def $build_dir/held_routed.def

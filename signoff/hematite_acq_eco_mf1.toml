@@ -113,14 +113,14 @@ registers = ["g_lane*.u_lane.tag_valid*", "g_lane*.u_lane.cand_valid", "g_lane*.
 reason = "the RTL reader merges equal stages of each lane's candidate tag pipeline, while synthesis keeps every stage as written, so these registers do not pair by name; the project's equivalence step proves the synthesized and placed netlists equal to the RTL, and the final netlist is proved equal to the synthesized one"
 
 # METAL FIX 1 AGAINST REVISION B
-# Spare cells are reconnected and the touched nets routed again, so every
-# cell, pin and the clock tree and every base layer must match the parent's
-# routed database. The sign-off holds each layer named here unchanged: the
-# grid's TopMetal1 and its vias, and TopMetal2, which belongs to the top
-# level. Metal1 to Metal5 and Via1 to Via4 are the masks that the fix remakes,
-# and the changed-layers report names those it touches.
+# Spare cells are reconnected, and the router lays only the new nets, the
+# nets that lost a load, and taps from the new loads to the kept nets' wiring,
+# on Metal1 to Metal3. Every cell, pin and the clock tree and every base layer
+# must match the parent's routed database. The sign-off holds each layer named
+# here unchanged, so the fix remakes the masks of Metal1 to Metal3, Via1 and
+# Via2 only, as the changed-layers report also lists.
 [frozen]
 start = "build/hematite_acq/eco/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "metal fix 1 reconnects spare cells on Metal1 to Metal5 and Via1 to Via4 only; no cell, pin, clock buffer or other layer may change"
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "metal fix 1 reconnects spare cells on Metal1 to Metal3, Via1 and Via2 only; no cell, pin, clock buffer or other layer may change"
