@@ -175,6 +175,7 @@ signoff:
 	step reset-state $(STEP_MAKE) reset-state; \
 	step mf1-saturation $(STEP_MAKE) mf1-saturation; \
 	step mf1-saturation-unpatched $(STEP_MAKE) mf1-saturation-unpatched; \
+	step mf1-tap-cases $(STEP_MAKE) check-taps; \
 	echo "=== VERDICTS, commit $$(git rev-parse --short HEAD)"; \
 	cat $(VERDICTS); \
 	exit $$status

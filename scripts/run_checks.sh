@@ -36,6 +36,7 @@ step check-floorplan-cases 300 make check-floorplan-cases
 # METAL FIX 1
 step mf1-saturation 300 make mf1-saturation
 step mf1-saturation-unpatched 300 make mf1-saturation-unpatched
+step mf1-tap-cases 120 make check-taps
 
 printf '%s\n' "${results[@]}"
 echo "$passed passed, $failed failed"
