@@ -250,7 +250,7 @@ they come.
        99.8 um2 stand where control fixes land, and the count was set from
        the routed figure: 33 clusters.
      - Routed-area script on all four databases: 55.991% with 40 clusters
-       (run SP1), 55.942% with 33 (run Q3). The script fails above 56%, and
+       (run SP1), 55.942% with 33 (runs Q3 and Q5). The script fails above 56%, and
        a die 100 um narrower fails it (``make routed-area-cases``).
    * - M3
      - The saturation at 65,535 needs 65,536 drops at one per grid, about
@@ -264,7 +264,7 @@ they come.
        testbench checks the ID and the counting below saturation.
      - Tracker saturation simulation (CI), seen to fail on the unpatched
        tracker at drop 65,536. Equivalence of each MF1 netlist with the
-       synthesis of the patched RTL (runs SP1 and Q3).
+       synthesis of the patched RTL (runs SP1, Q3 and Q5).
        ``+test=backpressure`` on the patched RTL (one step and one drop
        event per drop).
    * - M4

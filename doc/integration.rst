@@ -34,7 +34,7 @@ SRAM macros inside, in four databases:
      - 0x4841_0203
      - ``mf1_revision_b``
 
-Metal fix 1 (MF1) changes Metal1 to Metal5 and Via1 to Via4 only. It makes
+Metal fix 1 (MF1) changes Metal1 to Metal3, Via1 and Via2 only. It makes
 ``DROP`` hold at 65,535 and raises the ``ID`` version to 2 (Hematite-ACQ
 interface, Databases). Each database carries 33 clusters of spare cells
 (396 cells); after MF1, 378 spare cells in the 33 clusters are left for a
@@ -140,8 +140,9 @@ The block therefore tolerates ``axi_clk`` at its pin up to 0.265 ns after
 corner. The script checks each figure by applying it as source latency of
 ``axi_clk``, which brings the binding slack to 0. Revision B leaves the paths
 between the two clocks as they are, and ``make eco-clock-offset`` gives the
-same table on its database (run Q3). The metal fixes leave those paths as
-they are too.
+same table on its database (runs Q3 and Q5). The metal fixes add only
+their taps to the count bits, which the register block reads across the
+two clocks; the offset table was not measured on the fixed databases.
 
 ``smp_clk`` runs at 40 MHz from the front end and may have any phase against
 the other two.
@@ -367,10 +368,13 @@ Metal fix 1
 -----------
 
 Metal fix 1 is made on the routed base and on the routed revision B by the
-same script. It reconnects 18 spare cells in four clusters and routes the
-touched nets again. No cell, pin, clock buffer or clock wire moves, and the
-front-end layers, TopMetal1 and TopMetal2 are those of the parent, so only
-the masks of Metal1 to Metal5 and Via1 to Via4 are made again. The sign-off
+same script. It reconnects 18 spare cells in four clusters, routes the new
+nets on Metal1 to Metal3, and taps the nets that only gained a load on
+their kept wiring. No cell, pin, clock buffer or clock wire moves. The
+front-end layers and Via3 to TopMetal2 are those of the parent, and so is
+every wire but those of the touched nets and of the one held net in each
+database that was routed again to make room (run Q5). Only the masks of
+Metal1, Via1, Metal2, Via2 and Metal3 are made again. The sign-off
 of each fix compares it with its parent's routed database, and proves its
 netlist equal to the synthesis of the patched RTL. Software tells the fixed
 parts by the ``ID`` version, 2 in place of 1.

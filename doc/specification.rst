@@ -905,13 +905,30 @@ Metal fix 1
    routed database, base and revision B. It finds the gates and registers
    that it joins by query, reconnects 18 spare cells of four clusters,
    creates 18 nets (``mf1_*``) and moves three pins. It adds, moves, resizes
-   and removes no cell. The touched nets lose their wires, and the router
-   lays them again around the parent's wiring (``eco/mf1_route.tcl``). It
-   may move a neighbouring signal wire to make room, so about 50 nets change
-   (changed-layers report, run Q3), and no clock wire. Holding every other
-   wire, as revision B does, was tried first (run SP1): the drop count's
-   long nets then moved from Metal5 to Metal3 and broke the capacitance
-   limit of two count registers.
+   and removes no cell. Every other wire of the parent is held as fixed
+   wiring, and the router lays on Metal1 to Metal3 only
+   (``eco/mf1_route.tcl``, ``eco/hold_wires.py``):
+
+   * whole: the 18 new nets, the nets that lost a load (the four clusters'
+     tie nets, ``skid_valid`` and the old D nets of ``axil_rdata[8]`` and
+     ``axil_rdata[9]``), and a decode with no run long enough for a tap;
+   * for each other net that only gained a load (the 16 count bits, three
+     decodes and two address inputs), a tap from the new load to a pin cut
+     into that net's parent wiring. The tap lands on the piece of wiring that
+     joins the driver below Metal4, so that no new gate hangs on a long run
+     without the driver's diffusion while the lower layers are made (the
+     antenna rule), unless that piece is only the driver's via stack, as at
+     a port buffer. The parent wiring stays as it was, and the tap is added
+     to it.
+
+   Where a held wire blocks the route, that net alone is routed again on
+   Metal1 to Metal3, up to three rounds, as for revision B, and a net whose
+   tap is blocked is routed whole. The count bits keep their Metal5 runs,
+   so their load grows only by the tap. Two earlier routes were tried (runs
+   SP1 and Q3): holding every other wire and routing each touched net whole
+   moved the long count bits from Metal5 to Metal3 and broke the
+   capacitance limit of two count registers, and letting the router also
+   move neighbouring wires changed every layer from Metal1 to Metal5.
 
    Each part of the fix takes the two free clusters nearest to the cells
    that it joins. The drop count takes clusters 14 and 15 in the tracker
@@ -935,14 +952,15 @@ Metal fix 1
    ``axil_rdata[9]`` its old D OR the ID load (a nor2 and an inverter).
 
    Equivalence of each MF1 netlist with the synthesis of the patched RTL
-   passed in run Q3. Each MF1 database has its own sign-off configuration,
+   passed in runs Q3 and Q5. Each MF1 database has its own sign-off configuration,
    with its parent's limits and a frozen table against the parent's routed
    database. The table keeps ports, pins, pin order, outline, clock tree,
-   placement and base layers, and names the layers that must not change,
-   TopVia1 to TopMetal2. The sign-off's frozen check holds every layer named
-   there unchanged, so the layers that the fix changes cannot be listed in
-   it. They are Metal1 to Metal5 and Via1 to Via4, the masks to remake, and
-   the changed-layers report of each run names them.
+   placement and base layers, and names the layers that must not change:
+   Via3, Metal4, Via4, Metal5 and TopVia1 to TopMetal2. The sign-off's
+   frozen check holds every layer named there unchanged, so the layers that
+   the fix changes cannot be listed in it. They are Metal1, Via1, Metal2,
+   Via2 and Metal3, the five masks to remake, and the changed-layers report
+   of each run names them.
 
    The top-level testbench cannot reach 65,535 drops, because each drop
    needs a grid. A simulation of the tracker alone (``make mf1-saturation``,

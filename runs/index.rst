@@ -284,3 +284,36 @@ ideal clocks before the tree. Area is the standard-cell area without fill.
      - 0, all four (main rules)
      - 49,154 cells, 55.943%
      - release
+   * - T1 tap route on Q3's databases
+     - work tree of be311a7's changes, databases of Q3
+     - 3
+     - fix on both databases, sign-off checks with ``--only`` (frozen, routing, antenna, slack, electrical, parasitics)
+     - +0.177 (sign-off), both fixes
+     - 0
+     - +0.096 (fast)
+     - 0
+     - not run
+     - 48 nets rerouted, Metal1 to Metal3 and Via1, Via2 changed
+     - metal_fix_1
+   * - Q4 four databases (stopped)
+     - 2d31087 (clean clone)
+     - 3
+     - stopped in the first sign-off wave once T1 had shown the tap route; no verdict
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - metal_fix_1
+   * - Q5 four databases, tap route
+     - be311a7 (clean clone)
+     - 3
+     - GDS of all four, whole sign-off: SIGNOFF PASS for all four, 45 of 45 steps
+     - +0.177 (sign-off), all four
+     - 0
+     - +0.096 (fast), all four
+     - 0
+     - 0 (main and extra rules), all four
+     - 49,154 cells, 1.004 mm2, 55.943%, 33 clusters
+     - metal_fix_1

@@ -38,15 +38,15 @@ hematite_acq_eco_mf1,core_area_um2,4.68496e+06
 hematite_acq_eco_mf1,die_area_um2,4.78199e+06
 hematite_acq_eco_mf1,excepted_endpoints,21176
 hematite_acq_eco_mf1,exceptions,18
-hematite_acq_eco_mf1,hold_slack_ns,0.096215
+hematite_acq_eco_mf1,hold_slack_ns,0.096212
 hematite_acq_eco_mf1,hypotheses_per_lane_cycle,0.999542
 hematite_acq_eco_mf1,max_delays_ns,28.696
 hematite_acq_eco_mf1,period_ns,8.696
-hematite_acq_eco_mf1,power_mw,72.9075
-hematite_acq_eco_mf1,setup_slack_ns,0.177459
+hematite_acq_eco_mf1,power_mw,72.9099
+hematite_acq_eco_mf1,setup_slack_ns,0.176863
 hematite_acq_eco_mf1,synth_cells,38830
 hematite_acq_eco_mf1,timed_endpoints,62933
-hematite_acq_eco_mf1,wire_length_um,3.05623e+06
+hematite_acq_eco_mf1,wire_length_um,3.05667e+06
 hematite_acq_mf1,bench_grid_cycles,65566
 hematite_acq_mf1,bench_lanes,3
 hematite_acq_mf1,cell_area_um2,1.00363e+06
@@ -54,12 +54,12 @@ hematite_acq_mf1,core_area_um2,4.68496e+06
 hematite_acq_mf1,die_area_um2,4.78199e+06
 hematite_acq_mf1,excepted_endpoints,21176
 hematite_acq_mf1,exceptions,18
-hematite_acq_mf1,hold_slack_ns,0.096217
+hematite_acq_mf1,hold_slack_ns,0.096212
 hematite_acq_mf1,hypotheses_per_lane_cycle,0.999542
 hematite_acq_mf1,max_delays_ns,28.696
 hematite_acq_mf1,period_ns,8.696
-hematite_acq_mf1,power_mw,72.9052
-hematite_acq_mf1,setup_slack_ns,0.173968
+hematite_acq_mf1,power_mw,72.9078
+hematite_acq_mf1,setup_slack_ns,0.176863
 hematite_acq_mf1,synth_cells,38830
 hematite_acq_mf1,timed_endpoints,62933
-hematite_acq_mf1,wire_length_um,3.05269e+06
+hematite_acq_mf1,wire_length_um,3.05319e+06

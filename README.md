@@ -26,29 +26,25 @@ This is release 1.2 of the block. Four databases are delivered:
   floorplan,
 - metal fix 1 (MF1) on the base and MF1 on revision B. MF1 makes the
   prediction drop count `DROP` hold at 65,535 and raises the `ID` version
-  to 2. It reconnects 18 spare cells and changes Metal1 to Metal5 and Via1
-  to Via4 only, so the base layers of each parent stay as released.
+  to 2. It reconnects 18 spare cells, keeps the parent wiring of every net
+  that only gained a load and taps it, and changes Metal1 to Metal3, Via1
+  and Via2 only, so five masks are made again and every other layer of each
+  parent stays as released.
 
 Every database carries 33 clusters of spare cells (396 cells, 12 in each
 cluster) placed with the floorplan, so that later functional changes can be
 made on metal alone; 378 remain after MF1. `make signoff` on a clean clone
-of commit 15efaa4 rebuilt all four databases from the committed files, and
-every one of its 43 project scripts passed (run Q3, `runs/metal_fix_1.rst`).
-The sign-off command gave SIGNOFF PASS for `hematite_acq`,
-`hematite_acq_eco` and `hematite_acq_eco_mf1`. For `hematite_acq_mf1` every
-check passed but DRC, whose KLayout session for the extra rules was killed
-by the kernel for memory while the four sign-offs ran side by side; that
-database is not signed off by this run. `make signoff` now runs the
-sign-offs two at a time, and a DRC run of that database alone is recorded
-in `runs/metal_fix_1.rst`.
+of commit be311a7 rebuilt all four databases from the committed files, and
+the sign-off command gave SIGNOFF PASS for `hematite_acq`,
+`hematite_acq_eco`, `hematite_acq_mf1` and `hematite_acq_eco_mf1`, with all
+38 project scripts passing (run Q5, `runs/metal_fix_1.rst`). Later commits
+change only the documents and the sign-off record.
 
-The release commit is 2d761ad. `make release` on it, with the databases of
-Q3 and every stage up to date, gave SIGNOFF PASS with `--release` for all
-four configurations, the fix on the base included (run RL3,
-`runs/release.rst`). The release DRC runs the kit's main rules only; the
-extra rules passed in Q3 on the other three databases, and their run on the
-fix on the base had not ended when this was written (`runs/metal_fix_1.rst`). Later commits change
-only the documents.
+An earlier candidate of release 1.2, commit 2d761ad, passed the release
+bars in run RL3 (`runs/release.rst`). Its MF1 databases came from run Q3's
+route, which rerouted each touched net whole and changed Metal1 to Metal5
+and Via1 to Via4; this tree supersedes it. The release commit is named here
+once `make release` has passed on it.
 
 Release 1.1 (commit a89aea9, runs L1 and RL2) and release 1.0 (commit
 378ff52, runs F3 and RL1) are the previous releases. `make finish eco` on a
@@ -63,12 +59,14 @@ byte (run B11). What changed in release 1.2:
   capacitance, with antenna repair on the rerouted nets. Revision B's
   thinnest path rose from +0.123 ns to +0.348 ns.
 - MF1 as patches to a copy of the RTL and bench (`eco/`), a script on each
-  routed database, two sign-off configurations and a tracker simulation in
-  CI that shows the saturation and fails on the unpatched tracker.
+  routed database, a route that holds the parent's wiring and taps the kept
+  nets, two sign-off configurations, and in CI a tracker simulation that
+  shows the saturation and fails on the unpatched tracker and the tap cases
+  of the route.
 
 ## Targets and results
 
-Figures come from run Q3 (commit 15efaa4, a clean clone). Port slack comes
+Figures come from run Q5 (commit be311a7, a clean clone). Port slack comes
 from the project's port-path session on the sign-off's parasitics and
 library, at the slow corner, against each database's own budgets. The clock
 rows come from the project's clock report on the layout flow's parasitics,
@@ -77,31 +75,31 @@ is metal fix 1. `runs/index.rst` lists every run.
 
 | Target | Specification | Base | Revision B | MF1 on the base | MF1 on revision B |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | 29 passed, DRC's extra rules killed for memory (see Status) | PASS, 30 checks |
-| Setup, func, slow | no violation | +0.177 ns | +0.177 ns | +0.174 ns | +0.178 ns |
-| Setup, shift, slow | no violation | +4.677 ns | +4.677 ns | +4.463 ns | +4.497 ns |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks |
+| Setup, func, slow | no violation | +0.177 ns | +0.177 ns | +0.177 ns | +0.177 ns |
+| Setup, shift, slow | no violation | +4.677 ns | +4.677 ns | +4.205 ns | +4.205 ns |
 | Hold, every mode, fast | no violation | +0.096 ns | +0.096 ns | +0.096 ns | +0.096 ns |
-| Sample stream input delay | 10.0 ns | +12.775 ns | +12.775 ns | +12.774 ns | +12.774 ns |
-| AXI4-Lite input and output delay | 7.8 ns | +2.348 ns in, +7.181 ns out | same | +2.132 ns in, +7.179 ns out | +2.165 ns in, +7.179 ns out |
-| Prediction port input and output delay | 3.5 ns (base), 4.35 ns (revision B) | +1.288 ns in, +3.797 ns out | +0.348 ns in, +2.915 ns out | +1.235 ns in, +3.797 ns out | +0.285 ns in, +2.914 ns out |
+| Sample stream input delay | 10.0 ns | +12.775 ns | +12.775 ns | +12.775 ns | +12.775 ns |
+| AXI4-Lite input and output delay | 7.8 ns | +2.348 ns in, +7.181 ns out | same | +1.875 ns in, +7.176 ns out | +1.875 ns in, +7.176 ns out |
+| Prediction port input and output delay | 3.5 ns (base), 4.35 ns (revision B) | +1.288 ns in, +3.797 ns out | +0.348 ns in, +2.915 ns out | +1.262 ns in, +3.794 ns out | +0.322 ns in, +2.910 ns out |
 | Clock insertion | 3.0 ns or less | 1.705 ns latest arrival (core_clk, slow), clock report | same tree | same tree | same tree |
 | Clock skew per domain | 0.6 ns or less | 0.265 ns core_clk, 0.110 ns smp_clk, 0.085 ns axi_clk (slow), clock report | same | same | same |
 | core_clk and axi_clk mean insertion | within 0.15 ns | 0.052 ns (slow), clock report | same | same | same |
 | Static IR drop per rail | 3% or less (2% in the block) | 0.11% (1.29 mV) at 72.9 mW | same | same | same |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no wire above Metal5, TopMetal2 empty | same | same; Metal1 to Metal5 and Via1 to Via4 changed against the base | same; the same layers changed against revision B |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no wire above Metal5, TopMetal2 empty | same | same; Metal1 to Metal3, Via1 and Via2 changed against the base | same; the same layers changed against revision B |
 | Outline, fixed at RTL freeze | 1.6:1, die_area_um2 4,781,000 to 4,782,500 | die 2,756.16 x 1,735.02 um, 4,781,993 um2 | same | same | same |
 | Utilization | 56% on the routed design | 55.943%, routed-area script | 55.943% | 55.943% | 55.943% |
 | Placed cells, spares among them | about 31,000 (plan) | 49,154, 396 spares in 33 clusters | 49,154 | 49,154, 378 spares left | 49,154, 378 spares left |
 | Throughput, 196,608 / (grid_cycles x lanes) | at least 0.99 | 0.99954 (65,566 cycles, 3 lanes) | same netlist | same | same |
-| DRC and LVS | no marker | 0 markers (main and extra rules), LVS pass | same | LVS pass; DRC open | 0 markers, LVS pass |
+| DRC and LVS | no marker | 0 markers (main and extra rules), LVS pass | same | same | same |
 | Coverage, lines and branches | 90% | 99.79%, 99.49% | same RTL | 99.79%, 99.49% (patched RTL) | same |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | same RTL | 26 of 30, 20 of 20 | same |
 | Scan chains | 8, one clock domain each | 6 x 1,430 core_clk, 816 axi_clk, 823 smp_clk | same chains | same chains | same chains |
 | ECO: cells added or moved | 3% of 49,154 (1,474) | | 0 added, 66 moved (0.13%) | | |
 | ECO: clock tree, SRAMs, other pins | unchanged | | unchanged (1,703 buffers, 19 gates, 13 SRAMs, 172 other pins) | | |
-| Metal fix: cells, pins, clock tree, base layers | unchanged against the parent | | | unchanged (frozen, 11 of 11) | unchanged (frozen, 11 of 11) |
-| Metal fix: spares used, nets rerouted | | | | 18, 54 | 18, 50 |
-| Metal fix: worst path through its new nets | no violation | | | +2.132 ns setup (slow), +0.368 ns hold (fast) | +2.165 ns setup, +0.347 ns hold |
+| Metal fix: cells, pins, clock tree, base layers | unchanged against the parent | | | unchanged, and Via3 to TopMetal2 (frozen, 15 of 15) | unchanged, and Via3 to TopMetal2 (frozen, 15 of 15) |
+| Metal fix: spares used, nets rerouted | | | | 18, 48 (21 of them taps on kept wiring) | 18, 48 (21 taps) |
+| Metal fix: worst path through its new nets | no violation | | | +1.875 ns setup (slow), +0.373 ns hold (fast) | +1.875 ns setup, +0.373 ns hold |
 | Equivalence | proved | | with the base | with the patched RTL's synthesis | with the patched RTL's synthesis |
 | Power (workload) | | 72.90 mW | 72.91 mW | 72.91 mW | 72.91 mW |
 
@@ -127,23 +125,23 @@ Closed:
 - Revision B as a script on the routed base (`eco/`), with its own sign-off
   configuration, the project's disturbance and clock-tree measurement and
   the equivalence proof against the base.
-- Metal fix 1 as a script on each routed database, each with its own
-  sign-off configuration, frozen against its parent, and proved equal to
-  the patched RTL's synthesis.
-- Whole sign-off of all four databases: SIGNOFF PASS (run Q3).
-- Release bars of all four databases: SIGNOFF PASS with `--release` (run
-  RL3, commit 2d761ad). Release 1.1 passed them in run RL2 on a89aea9 and
-  release 1.0 in run RL1 on 378ff52.
+- Metal fix 1 as a script on each routed database, routed as taps on the
+  held parent wiring on Metal1 to Metal3, each with its own sign-off
+  configuration, frozen against its parent with Via3 to TopMetal2 held, and
+  proved equal to the patched RTL's synthesis.
+- Whole sign-off of all four databases in one `make signoff`: SIGNOFF PASS
+  for each, and all 38 project scripts passed (run Q5).
+- Release bars of all four databases of the earlier candidate, with Q3's
+  MF1 route: SIGNOFF PASS with `--release` (run RL3, commit 2d761ad).
+  Release 1.1 passed them in run RL2 on a89aea9 and release 1.0 in run RL1
+  on 378ff52.
 - Timing exceptions listed with their reasons and endpoint counts in the
   specification, Sign-off.
 
 Open:
 
-- The whole sign-off of metal fix 1 on the base in one run: DRC's extra
-  rules were killed for memory in run Q3 (all 29 other checks passed). Its
-  main DRC rules passed in run RL3, and a run of its extra rules alone (Q3D)
-  had not ended when this release was recorded. The two-wave `make signoff`
-  has not yet run end to end.
+- The release bars of this tree's four databases (`make release`), which
+  name the release 1.2 commit.
 - Mutant survivors 1, 9, 11 and 26 have no test, because no port can see
   them (`runs/mutants.rst`); the patched RTL of metal fix 1 leaves the same
   four.
@@ -164,33 +162,37 @@ Not run or not judged by any run:
 - The drop count's saturation at 65,535 is shown only by the simulation of
   the tracker alone and carried to the netlists by the equivalence proofs;
   the top-level testbench reaches a few drops.
-- Metal fix 1 reroutes each touched net whole, and the router moves a few
-  neighbouring wires, so every signal layer from Metal1 to Metal5 and every
-  via below TopMetal1 changes. A fix that kept some of those masks would
-  need the touched nets' old wiring kept in part, which was not tried.
+- Metal fix 1 routes again, besides the touched nets, one held net in each
+  database (`net36198`, on Metal2 and Metal3) that blocked a net routed
+  whole; and the ID logic, routed on Metal2 and Metal3 around the held
+  wiring, costs the AXI input 0.47 ns against the parent (+1.875 ns left).
 - The sign-off's frozen check holds unchanged every layer that `[frozen]`
   names in `layers`, so the two metal fix configurations name the layers
-  that must stay (TopVia1 to TopMetal2) rather than the ones the fix
-  changes; the changed ones are named by the changed-layers report of each
-  run.
+  that must stay (Via3 to TopMetal2) rather than the ones the fix changes;
+  the changed ones (Metal1 to Metal3, Via1, Via2) are named by the
+  changed-layers report of each run.
 
 ## Building and testing
 
 The test command is `make check`; CI runs it through `.ci/run`. It runs the
 sign-off command's lock, design, bench, coverage and mutants checks, then
 synthesis and placement, both equivalence proofs, the early sign-off on the
-placed DEF, the floorplan check with its bad cases, and the tracker
-saturation simulation on the patched and on the base tracker, and ends with
-a `N passed, N failed` line. It took 381 s on a clean clone of f648d07. The revision B and metal fix checks
-need the routed base, so they run in `make signoff`.
+placed DEF, the floorplan check with its bad cases, the tracker
+saturation simulation on the patched and on the base tracker, and the tap
+cases of the metal fix route, and ends with
+a `N passed, N failed` line, 10 steps with the tap cases of the metal
+fix route. It took 381 s on a clean clone of be311a7, with an empty HOME.
+The revision B and metal fix checks need the routed base, so they run in
+`make signoff`.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | on a clean work tree, rebuilds the base, revision B and metal fix 1 on each, runs the whole sign-off of the four, two at a time, and the project's scripts for each (clock report, clock offset, port paths, exception endpoints, scan shift, floorplan, routed area, reset state, the revision B measurement and equivalence, and for each fix its equivalence, changed layers and paths through the new nets); about two hours |
+| `make signoff` | on a clean work tree, rebuilds the base, revision B and metal fix 1 on each, runs the whole sign-off of the four, two at a time, and the project's scripts for each (clock report, clock offset, port paths, exception endpoints, scan shift, floorplan, routed area, reset state, the revision B measurement and equivalence, and for each fix its equivalence, changed layers and paths through the new nets, then the tap cases); about two hours |
 | `make release` | the sign-off's release bars on the four databases, two at a time |
 | `make eco` | revision B from the base's final database |
 | `make mf1` | metal fix 1 on the base and on revision B; `make mf1-src` and `make mf1-synth` give the patched sources and their synthesis |
 | `make mf1-saturation`, `make mf1-saturation-unpatched` | the tracker alone to 65,535 drops, on the patched tracker and on the base one, which must fail |
+| `make check-taps` | the hold, splice and release steps of the metal fix route on a small layout of its own (`tests/cases/taps/`) |
 | `make handoff` | one folder per database with GDS, LEF, netlist, SDC, pin order, and per corner the sign-off's SPEF, a Liberty view written on it, and the sign-off's timing and IR reports |
 | `make exception-endpoints` | every endpoint behind the reset and crossing exceptions of both modes, by pin and register group |
 | `make pictures` | the layout pictures in `doc/`, drawn offscreen from the base and revision B |
