@@ -145,3 +145,13 @@ against the patched RTL's synthesis. In the view of the fix on the base,
 the slow corner's worst core_clk setup slack is +0.175 ns against the
 sign-off's +0.174 ns. The other views were not compared line by line with
 the sign-off in this release.
+
+Release 1.2 with the tap route
+------------------------------
+
+Run H3 is ``make handoff`` on commit a9b3703 in the work folder of run Q5,
+after that run, and took 64 s. It wrote the same four folders from Q5's
+databases and sign-off folders. In the view of the fix on the base, the
+slow corner's worst core_clk setup slack is +0.177 ns, equal to the
+sign-off's. The other views were not compared line by line with the
+sign-off.

@@ -317,3 +317,25 @@ ideal clocks before the tree. Area is the standard-cell area without fill.
      - 0 (main and extra rules), all four
      - 49,154 cells, 1.004 mm2, 55.943%, 33 clusters
      - metal_fix_1
+   * - RL4 release bars, release 1.2
+     - a9b3703 (databases of Q5)
+     - 3
+     - release sign-off of all four, SIGNOFF PASS
+     - +0.177 (sign-off), all four
+     - 0
+     - +0.096 (fast), all four
+     - 0
+     - 0, all four (main rules)
+     - 49,154 cells, 55.943%
+     - release
+   * - H3 hand-off, release 1.2
+     - a9b3703 (databases of Q5)
+     - 3
+     - four hand-off folders
+     - +0.177 (view of the fix on the base, slow)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - handoff

@@ -4,6 +4,29 @@ Releases
 Release 1.2
 -----------
 
+RL4 is ``make release`` on commit a9b3703, run in the work folder of run Q5
+after that commit was pulled. ``make finish eco mf1 mf1-synth`` found every
+stage up to date, so the databases of Q5, with the tap route of metal fix 1,
+were taken as built. The sign-off then ran with ``--release`` in two waves
+of two configurations, with four jobs each: the base and revision B from
+04:51 to 05:13, the two metal fixes from 05:13 to 05:38.
+
+::
+
+   SIGNOFF PASS hematite_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS hematite_acq_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS hematite_acq_mf1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS hematite_acq_eco_mf1: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 1142 s   (hematite_acq_mf1)
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       18 of 18 items passed, 0 s   (each of the four)
+
+The record check compared every figure with ``runs/signoff.csv`` from Q5.
+The release DRC runs the main rules; the extra rules passed on all four
+databases in Q5. Commit a9b3703 is therefore release 1.2. The earlier
+candidate, 2d761ad, passed the same bars in RL3 below with the metal fix
+route of run Q3, and is superseded.
+
 RL3 is ``make release`` on commit 2d761ad, run in the work folder of run Q3
 after that commit was pulled. ``make finish eco mf1 mf1-synth`` found every
 stage up to date, so the databases of Q3 were taken as built. The sign-off

@@ -40,11 +40,13 @@ the sign-off command gave SIGNOFF PASS for `hematite_acq`,
 38 project scripts passing (run Q5, `runs/metal_fix_1.rst`). Later commits
 change only the documents and the sign-off record.
 
-An earlier candidate of release 1.2, commit 2d761ad, passed the release
-bars in run RL3 (`runs/release.rst`). Its MF1 databases came from run Q3's
-route, which rerouted each touched net whole and changed Metal1 to Metal5
-and Via1 to Via4; this tree supersedes it. The release commit is named here
-once `make release` has passed on it.
+The release commit is a9b3703. `make release` on it, with the databases of
+Q5 and every stage up to date, gave SIGNOFF PASS with `--release` for all
+four configurations (run RL4, `runs/release.rst`), and `make handoff` wrote
+the four hand-off folders from them (run H3, `runs/handoff.rst`). An
+earlier candidate, commit 2d761ad, passed the same bars in run RL3 with MF1
+databases from run Q3's route, which rerouted each touched net whole and
+changed Metal1 to Metal5 and Via1 to Via4; a9b3703 supersedes it.
 
 Release 1.1 (commit a89aea9, runs L1 and RL2) and release 1.0 (commit
 378ff52, runs F3 and RL1) are the previous releases. `make finish eco` on a
@@ -131,17 +133,15 @@ Closed:
   proved equal to the patched RTL's synthesis.
 - Whole sign-off of all four databases in one `make signoff`: SIGNOFF PASS
   for each, and all 38 project scripts passed (run Q5).
-- Release bars of all four databases of the earlier candidate, with Q3's
-  MF1 route: SIGNOFF PASS with `--release` (run RL3, commit 2d761ad).
-  Release 1.1 passed them in run RL2 on a89aea9 and release 1.0 in run RL1
-  on 378ff52.
+- Release bars of all four databases: SIGNOFF PASS with `--release` (run
+  RL4, commit a9b3703, release 1.2). The earlier candidate 2d761ad passed
+  them in run RL3, release 1.1 in run RL2 on a89aea9 and release 1.0 in run
+  RL1 on 378ff52.
 - Timing exceptions listed with their reasons and endpoint counts in the
   specification, Sign-off.
 
 Open:
 
-- The release bars of this tree's four databases (`make release`), which
-  name the release 1.2 commit.
 - Mutant survivors 1, 9, 11 and 26 have no test, because no port can see
   them (`runs/mutants.rst`); the patched RTL of metal fix 1 leaves the same
   four.
