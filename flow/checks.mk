@@ -90,6 +90,46 @@ exception_endpoints = MODE=$(2) DB=final.odb CORNER=slow SDC=constraints/$(2).sd
 exception-endpoints: $(FINAL_GDS)
 	$(call exception_endpoints,$(LAYOUT_DIR),func) && $(call exception_endpoints,$(LAYOUT_DIR),shift)
 
+# POWER BREAKDOWN
+# Power by unit and by cell class from a sign-off's power table. The files
+# are read as they stand and never rebuilt, because the table belongs to the
+# sign-off run of that netlist. Another database is named with POWER_SIGNOFF
+# and POWER_NETLIST, for example $(ECO_SIGNOFF_OUT) and $(ECO_NETLIST).
+.PHONY: power-breakdown power-breakdown-cases
+
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+POWER_NETLIST ?= $(FINAL_NETLIST)
+POWER_TABLE ?= $(CHECKS_DIR)/power_breakdown.txt
+
+power-breakdown:
+	@mkdir -p $(dir $(POWER_TABLE))
+	python3 scripts/power_breakdown.py $(POWER_SIGNOFF)/power/instances.tsv $(POWER_NETLIST) \
+	  --report $(POWER_SIGNOFF)/report.json > $(POWER_TABLE)
+	@cat $(POWER_TABLE)
+
+# The good case must give the totals worked out by hand in good.expected,
+# and each bad case must fail with the reason that bad_cases.txt gives.
+POWER_CASES := tests/cases/power
+
+power-breakdown-cases:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/power_breakdown.py $(POWER_CASES)/good.tsv $(POWER_CASES)/netlist.v \
+	  --report $(POWER_CASES)/report.json > $(CHECKS_DIR)/power_case.txt || { echo "FAIL the good case fails"; exit 1; }
+	@tr -s ' ' < $(CHECKS_DIR)/power_case.txt > $(CHECKS_DIR)/power_case_lines.txt; \
+	while IFS= read -r line; do \
+	  grep -qxF "$$line" $(CHECKS_DIR)/power_case_lines.txt || { echo "FAIL the good case has no line '$$line'"; exit 1; }; \
+	done < $(POWER_CASES)/good.expected; \
+	echo "PASS good.tsv gives the expected $$(wc -l < $(POWER_CASES)/good.expected) lines"
+	@while read -r table netlist expected; do \
+	  python3 scripts/power_breakdown.py $(POWER_CASES)/$$table $(POWER_CASES)/$$netlist > /dev/null 2> $(CHECKS_DIR)/power_case.err; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -qF "$$expected" $(CHECKS_DIR)/power_case.err; then \
+	    echo "PASS $$table with $$netlist: $$(cat $(CHECKS_DIR)/power_case.err)"; \
+	  else \
+	    echo "FAIL $$table with $$netlist: exit $$status, no '$$expected'"; exit 1; \
+	  fi; \
+	done < $(POWER_CASES)/bad_cases.txt
+
 # SIGN-OFF
 # The sign-off runs only on a work tree equal to its last commit and builds
 # every stage again, the base, revision B and metal fix 1 on each, so that
@@ -152,6 +192,13 @@ signoff:
 	  step floorplan-cases $(STEP_MAKE) check-floorplan-cases; \
 	  step routed-area $(STEP_MAKE) routed-area; \
 	  step routed-area-cases $(STEP_MAKE) routed-area-cases; \
+	  step power-breakdown $(STEP_MAKE) power-breakdown; \
+	  step eco-power-breakdown $(STEP_MAKE) power-breakdown POWER_SIGNOFF=$(ECO_SIGNOFF_OUT) POWER_NETLIST=$(ECO_NETLIST) \
+	    POWER_TABLE=$(CHECKS_DIR)/power_breakdown_eco.txt; \
+	  step mf1-base-power-breakdown $(STEP_MAKE) power-breakdown POWER_SIGNOFF=$(MF1_SIGNOFF_OUT) \
+	    POWER_NETLIST=$(MF1_DIR)/base/final.v POWER_TABLE=$(CHECKS_DIR)/power_breakdown_mf1.txt; \
+	  step mf1-eco-power-breakdown $(STEP_MAKE) power-breakdown POWER_SIGNOFF=$(ECO_MF1_SIGNOFF_OUT) \
+	    POWER_NETLIST=$(MF1_DIR)/eco/final.v POWER_TABLE=$(CHECKS_DIR)/power_breakdown_eco_mf1.txt; \
 	  step eco-clock-report $(STEP_MAKE) eco-clock-report; \
 	  step eco-clock-offset $(STEP_MAKE) eco-clock-offset; \
 	  step eco-port-paths $(STEP_MAKE) eco-port-paths; \
@@ -166,7 +213,8 @@ signoff:
 	  done; \
 	else \
 	  for name in sign-off sign-off-eco sign-off-mf1 sign-off-eco-mf1 clock-report clock-offset port-paths exception-endpoints \
-	    scan-shift floorplan floorplan-cases routed-area routed-area-cases eco-clock-report eco-clock-offset eco-port-paths \
+	    scan-shift floorplan floorplan-cases routed-area routed-area-cases power-breakdown eco-power-breakdown \
+	    mf1-base-power-breakdown mf1-eco-power-breakdown eco-clock-report eco-clock-offset eco-port-paths \
 	    eco-scan-shift eco-floorplan eco-routed-area eco-measure eco-measure-cases eco-equivalence \
 	    $(foreach variant,base eco,$(addprefix mf1-$(variant)-,$(MF1_CHECKS))); do \
 	    echo "FAIL $$name (not run: no final database)" >> $(VERDICTS); \

@@ -38,6 +38,9 @@ step mf1-saturation 300 make mf1-saturation
 step mf1-saturation-unpatched 300 make mf1-saturation-unpatched
 step mf1-tap-cases 120 make check-taps
 
+# POWER BREAKDOWN
+step power-breakdown-cases 120 make power-breakdown-cases
+
 printf '%s\n' "${results[@]}"
 echo "$passed passed, $failed failed"
 ((failed == 0))
