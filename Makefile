@@ -26,7 +26,7 @@ FORCE:
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
-STAMP_INPUTS_synth = design.json $(SOURCES) constraints/func.sdc $(SYNTH_SCRIPT)
+STAMP_INPUTS_synth = design.json $(SOURCES) constraints/func.sdc $(SYNTH_SCRIPT) scripts/merge_clock_gates.py
 STAMP_COMMAND_synth = $(SYNTH_COMMAND)
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha

@@ -70,9 +70,16 @@ set_output_delay {*}$smp_edge -min 0.0 [get_ports {scan_out[7]}]
 
 # RESETS
 # The reset pins are asynchronous and reach only their reset synchronizers, so one core period bounds their wires
-# and no hold check applies.
-set_max_delay 8.696 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n smp_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n axi_rst_n smp_rst_n}]
+# and no hold check applies. Synthesis times each pin as an input of its own clock instead, because it infers no
+# clock gate for a register whose clear it cannot time. Layout and sign-off never set ::synthesis.
+if {[info exists ::synthesis] && $::synthesis} {
+  set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
+  set_input_delay 0.0 -clock axi_clk [get_ports axi_rst_n]
+  set_input_delay 0.0 -clock smp_clk [get_ports smp_rst_n]
+} else {
+  set_max_delay 8.696 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n smp_rst_n}]
+  set_false_path -hold -from [get_ports {core_rst_n axi_rst_n smp_rst_n}]
+}
 
 # SAMPLE CLOCK CROSSINGS
 # smp_clk is asynchronous to core_clk and axi_clk. Every crossing lands on a two-flop synchronizer, on a bit of a

@@ -25,7 +25,7 @@ mf1-src: $(MF1_DESIGN)
 MF1_SOURCES := $(addprefix $(MF1_SRC)/,$(SOURCES))
 MF1_SYNTH_DIR := $(MF1_DIR)/synth
 MF1_SYNTH_NETLIST := $(MF1_SYNTH_DIR)/$(DESIGN).v
-STAMP_INPUTS_mf1-synth = $(MF1_DESIGN) $(MF1_SOURCES) constraints/func.sdc $(SYNTH_SCRIPT)
+STAMP_INPUTS_mf1-synth = $(MF1_DESIGN) $(MF1_SOURCES) constraints/func.sdc $(SYNTH_SCRIPT) scripts/merge_clock_gates.py
 STAMP_COMMAND_mf1-synth = $(SYNTH_COMMAND)
 $(STAMPS)/mf1-synth.sha: $(MF1_DESIGN)
 
