@@ -41,7 +41,18 @@ if {$build eq "units"} {
   set_keep_hierarchy -all -across
 }
 
+# CLOCK GATING
+# The gated build only lends its gates and their enables to the plain one (scripts/merge_clock_gates.py). It times
+# the reset pins to their clocks, since gatesyn infers no gate for a register whose clear it cannot time. Enabled
+# banks of four bits or more get a gate; metal fix 1's cones in the tracker and register block, and the port
+# registers there and at the sample stream input, keep their multiplexers on ungated clocks.
+if {$build eq "gated"} {
+  set ::synthesis 1
+}
 read_sdc -read_dir /opt/signoff constraints/func.sdc
+if {$build eq "gated"} {
+  set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -except {u_tracker.* u_regs.* u_writer.in_*}
+}
 
 # UNIT BUILD
 if {$build eq "units"} {
@@ -92,5 +103,5 @@ report_check_types > $out_dir/reports/electrical.txt
 report_self_check > $out_dir/reports/self_check.txt
 
 # NETLIST
-write_netlist -flat $out_dir/hematite_acq.v
+write_netlist -flat $out_dir/$build.v
 write_register_record -flat $out_dir/reports/registers.tsv

@@ -4,7 +4,12 @@ TOOL_VERSIONS = $(shell gatesyn --version; laypnr --version; eqcheck --version; 
 # SYNTHESIS
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_COMMAND = gatesyn $(SYNTH_SCRIPT)
-synthesize = $(SYNTH_COMMAND) $(1) netlist $(2) > $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; exit 1; }
+# The plain build gives the netlist, and the gated build its clock gates and their enable logic.
+synthesize = $(SYNTH_COMMAND) $(1) plain $(2) > $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; exit 1; }; \
+  mkdir -p $(1)/gated && $(SYNTH_COMMAND) $(1)/gated gated $(2) > $(1)/gated/synth.log 2>&1 || \
+  { tail -n 30 $(1)/gated/synth.log; exit 1; }; \
+  python3 scripts/merge_clock_gates.py $(1)/plain.v $(1)/gated/gated.v $(1)/$(DESIGN).v > $(1)/merge.log 2>&1 || \
+  { tail -n 5 $(1)/merge.log; exit 1; }
 count_units = $(SYNTH_COMMAND) $(1) units $(2) > $(1)/units.log 2>&1 || { tail -n 30 $(1)/units.log; exit 1; }
 
 # LAYOUT
