@@ -88,6 +88,8 @@ set macro_strap_pitch 40.0
 
 # PLACEMENT
 set place_density 0.64
+set tie_fanout 8                    ;# the cells' fanout limit
+set tie_tile 20.0                  ;# um, the span of pins that share a tie
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
 

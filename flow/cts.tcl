@@ -22,19 +22,22 @@ proc mean_insertion {clock_name} {
 # CLOCK TREES
 # The slew aim keeps register clock pins near 0.13 ns at the typical corner,
 # and the hold time of the SRAM inputs grows with it. Trunks keep single
-# spacing, and a leaf cluster spans no macro row.
+# spacing, and a leaf cluster spans no macro row. Inverters drive the sink
+# clusters, since the tree builder otherwise picks buffers there, which draw
+# about twice the internal power at the same load.
 set tree_cluster_size 8               ;# the cells' fanout limit
 set tree_cluster_diameter 100.0       ;# under the height of a bank row
 set tree_skew 0.2
 set tree_slew 0.18
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
-  -max_skew $tree_skew -max_slew $tree_slew -apply_ndr none
+  -max_skew $tree_skew -max_slew $tree_slew -apply_ndr none -sink_clustering_buffer sg13g2_inv_2
 report_cts -out_file $build_dir/reports/cts_trees.rpt
 
 # SMALL CLOCK NETS
 # The tree builder can leave a clock port or gate output with a few sinks and
-# no tree. Each such net gets its own buffers, at most a cluster apiece.
+# no tree. Each such net gets its own buffers, at most a cluster apiece, so
+# that every clock gate drives a leaf buffer.
 set block [ord::get_db_block]
 set repaired 0
 foreach net [$block getNets] {
@@ -65,7 +68,7 @@ foreach net [$block getNets] {
   }
   for {set first 0} {$first < [llength $sinks]} {incr first $tree_cluster_size} {
     set group [lrange $sinks $first [expr {$first + $tree_cluster_size - 1}]]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $group \
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $group \
       -buffer_name clock_leaf_[$net getName] -net_name clock_leaf_[$net getName]
     incr repaired
   }

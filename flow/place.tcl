@@ -125,6 +125,57 @@ proc fill_regions {groups region_units max_fanout} {
   }
 }
 
+# SHARED TIES
+# One tie for each pin took some 20,000 um2, most of it at the SRAM test
+# pins. Pins within one tile share a tie, up to the cells' fanout limit.
+proc share_ties {master_name pin_name} {
+  global tie_fanout tie_tile
+  set block [ord::get_db_block]
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name || [$inst isDoNotTouch]} {
+      continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm $pin_name]]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set load [lindex $loads 0]
+    set box [$load getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set step [expr {int($tie_tile * [$block getDbUnitsPerMicron])}]
+    dict lappend tiles [list [expr {$x / $step}] [expr {$y / $step}]] [list $x $inst $net $load]
+  }
+  set removed 0
+  dict for {tile ties} $tiles {
+    set ties [lsort -index 0 -integer $ties]
+    for {set first 0} {$first < [llength $ties]} {incr first $tie_fanout} {
+      set group [lrange $ties $first [expr {$first + $tie_fanout - 1}]]
+      lassign [lindex $group 0] x kept_inst kept_net
+      foreach entry [lrange $group 1 end] {
+        lassign $entry x inst net load
+        $load disconnect
+        $load connect $kept_net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+      }
+
+      # Repair would give each pin its own tie again.
+      if {[llength $group] > 1} {
+        $kept_inst setDoNotTouch 1
+        $kept_net setDoNotTouch 1
+      }
+    }
+  }
+  puts "PLACE $master_name: $removed ties shared"
+}
+
 # FIRST PLACEMENT
 # Only for the scan order: chains are stitched by where the flops landed,
 # then the placement is redone with the chains and timing in view.
@@ -137,6 +188,8 @@ stitch_scan_chains
 buffer_ports -inputs -outputs
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
+share_ties sg13g2_tielo L_LO
+share_ties sg13g2_tiehi L_HI
 fill_regions $register_groups $region_units $label_fanout
 
 # TIMING-DRIVEN PLACEMENT

@@ -33,6 +33,22 @@ proc swap_scan_flops {} {
     incr swapped
   }
   puts "SCAN swapped $swapped flops"
+
+  # Synthesis ties the test enable of the gates it infers. Every gate opens
+  # while the chains shift.
+  set opened 0
+  foreach inst [$block getInsts] {
+    set test_enable [$inst findITerm SCE]
+    if {$test_enable eq "NULL" || ![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[$test_enable getNet] ne $scan_enable} {
+      $test_enable disconnect
+      $test_enable connect $scan_enable
+      incr opened
+    }
+  }
+  puts "SCAN test enable joined to scan_en on $opened clock gates"
 }
 
 # The clock port behind a clock pin, through buffers, inverters and clock gates.
@@ -114,7 +130,7 @@ proc stitch_scan_chains {} {
 
   # FLOPS BY DOMAIN
   set domain_of {}
-  set flops {}
+  set banks {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} {
       continue
@@ -125,11 +141,30 @@ proc stitch_scan_chains {} {
     }
     dict set domain_of [$inst getName] $port
     set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-    set stripe [expr {int($y / $scan_stripe)}]
-    set along [expr {$stripe % 2 ? -$x : $x}]
-    dict lappend flops $port [list $stripe $along $inst]
+    set bank [list $port [[[$inst findITerm CLK] getNet] getName]]
+    dict lappend banks $bank [list \
+      [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}] $inst]
+  }
+
+  # ORDER BY BANK
+  # The flops behind one clock gate, or on the ungated clock, follow each
+  # other, so that a scan hop joins two branches only where one bank ends.
+  # Banks take their turn by the place of their centre, and the flops of a
+  # bank by their own.
+  set flops {}
+  dict for {bank members} $banks {
+    lassign $bank port net
+    set count [llength $members]
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / $count}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / $count}]
+    set bank_stripe [expr {int($centre_y / $scan_stripe)}]
+    set bank_along [expr {$bank_stripe % 2 ? -$centre_x : $centre_x}]
+    foreach member $members {
+      lassign $member x y inst
+      set stripe [expr {int($y / $scan_stripe)}]
+      set along [expr {$stripe % 2 ? -$x : $x}]
+      dict lappend flops $port [list $bank_stripe $bank_along $net $stripe $along $inst]
+    }
   }
 
   # CHAINS BY LOCATION
@@ -143,8 +178,12 @@ proc stitch_scan_chains {} {
       error "SCAN no flops on $domain"
     }
     set ordered {}
-    foreach entry [lsort -index 0 -integer [lsort -index 1 -real [dict get $flops $domain]]] {
-      lappend ordered [lindex $entry 2]
+    set entries [lsort -index 4 -real [dict get $flops $domain]]
+    set entries [lsort -index 3 -integer $entries]
+    set entries [lsort -index 2 $entries]
+    set entries [lsort -index 1 -real $entries]
+    foreach entry [lsort -index 0 -integer $entries] {
+      lappend ordered [lindex $entry 5]
     }
     set count [llength $ordered]
     set chain_count [llength $indexes]
