@@ -427,11 +427,13 @@ def statement_boxes(statements):
     boxes = []
     for statement in statements:
         layer = statement.split()[0]
-        points = [(int(x), y) for x, y in re.findall(r"\( (-?\d+) (-?\d+|\*) \)", statement)]
-        if not points or layer not in LAYERS:
+        points = re.findall(r"\( (-?\d+|\*) (-?\d+|\*) \)", statement)
+        if not points or "*" in points[0] or layer not in LAYERS:
             raise ValueError(f"unread routing statement {statement}")
-        xs = [x for x, _ in points]
-        ys = [int(points[0][1]) if y == "*" else int(y) for _, y in points]
+        xs, ys = [], []
+        for x, y in points:
+            xs.append(xs[-1] if x == "*" else int(x))
+            ys.append(ys[-1] if y == "*" else int(y))
         patch = PATCH.match(statement)
         if patch:
             x, y, *box = (int(v) for v in patch.groups()[1:])
@@ -447,7 +449,8 @@ def release(args):
     Where a violation lies between opened nets only, the held nets with wiring
     on its layer or the next ones near it are released, since they close the
     way to the pins there. A clock net is never released, because the clock
-    wiring is frozen."""
+    wiring is frozen: a violation against one releases the held nets near it
+    instead, as between opened nets."""
     clock_nets = {net_name(entry) for entry in split_def(open(args.eco_def).read(), "NETS")[1]
                   if "+ USE CLOCK" in routing_of(entry)[0]}
     report = open(args.report).read()
@@ -461,15 +464,12 @@ def release(args):
     if "violation type" in report and not named:
         raise ValueError(f"{args.report} names no net for its violations")
     released = released_names(args.release) if args.release and os.path.exists(args.release) else set()
-    frozen = sorted(named & clock_nets)
-    if frozen:
-        raise ValueError(f"violations on frozen clock nets {frozen[:5]}")
     entries = split_def(open(args.eco_def).read(), "NETS")[1]
     opened = {net_name(entry) for entry in entries if not routing_of(entry)[1]} - set(tap_of.values())
     blocking = set()
     crowded = []
     for kind, sources, *box, layer in VIOLATION.findall(report):
-        if {tap_of.get(name, name) for name in re.findall(r"net:(\S+)", sources)} <= opened | released:
+        if {tap_of.get(name, name) for name in re.findall(r"net:(\S+)", sources)} <= opened | released | clock_nets:
             crowded.append((LAYERS.index(layer), *(round(float(v) * 1000) for v in box)))
     margin = round(NEIGHBOURHOOD_UM * 1000)
     if crowded:
@@ -482,7 +482,7 @@ def release(args):
                        and y1 <= by2 + margin and y2 >= by1 - margin for level, bx1, by1, bx2, by2 in crowded):
                     blocking.add(name)
                     break
-    added = sorted((named | blocking) - released - opened)
+    added = sorted(((named - clock_nets) | blocking) - released - opened)
     with open(args.release, "w") as out:
         out.write("".join(f"{name}\n" for name in sorted(released | set(added))))
     print(f"RELEASE {len(added)} more held nets to route again: {added[:10]}")

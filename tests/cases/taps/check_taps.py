@@ -153,6 +153,28 @@ def main():
     case("a released net is routed whole", code == 0 and not taps_of(files["taps.txt"])
          and "    - n1 ( u1 Y ) ( u2 A ) ( u4 A ) ( u3 B ) + USE SIGNAL ;" in held, out)
 
+    # A clock net stays frozen: a violation against it releases the held
+    # signal nets near it, and the run stops when none is left.
+    clock_wiring = ["Metal1 ( 40000 50000 ) ( 60000 * )"]
+    near_wiring = ["Metal2 ( 50000 40000 ) ( * 60000 )"]
+    far_wiring = ["Metal2 ( 150000 40000 ) ( * 60000 )"]
+    crowded = layout([net("ck", [("u1", "Y"), ("u2", "A")], clock_wiring).replace("USE SIGNAL", "USE CLOCK"),
+                      net("near", [("u2", "Y"), ("u4", "A")], near_wiring),
+                      net("far", [("u4", "Y"), ("u3", "B")], far_wiring),
+                      net("opened", [("u3", "Y"), ("u3", "A")], [])])
+    open(files["placed.def"], "w").write(crowded)
+    open(files["drc.rpt"], "w").write("violation type: Metal Spacing\n\tsrcs: net:ck net:opened\n"
+                                      "\tbbox = (50.0000, 49.9000) - (50.2000, 50.1000) on Layer Metal1\n")
+    open(files["released.txt"], "w").close()
+    code, out = run("release", files["placed.def"], files["drc.rpt"], files["released.txt"])
+    released = open(files["released.txt"]).read().split()
+    case("a violation against a clock net releases the held net near it, not the clock net",
+         code == 0 and released == ["near"], out + str(released))
+    open(files["placed.def"], "w").write(crowded.replace(" ".join(near_wiring), " ".join(far_wiring)))
+    open(files["released.txt"], "w").close()
+    code, out = run("release", files["placed.def"], files["drc.rpt"], files["released.txt"])
+    case("with no held net near the clock net the route stops", code == 1 and "no held net is left" in out, out)
+
     print(f"{sum(results)} of {len(results)} tap cases passed")
     return 0 if all(results) else 1
 
