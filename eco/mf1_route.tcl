@@ -23,6 +23,10 @@ dict for {layer adjustment} $route_adjustments {
   }
 }
 global_route -verbose
+
+# The router's own antenna cure sees only the tap of a held net here, and can
+# only add diodes, which the fix may not. Antennas are checked once the taps
+# are spliced into their parent wiring.
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer $fix_top_layer \
-  -output_drc $build_dir/route_drc.rpt -verbose 1
+  -output_drc $build_dir/route_drc.rpt -verbose 1 -skip_antennas
 write_def $build_dir/held_routed.def
