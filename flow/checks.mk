@@ -183,6 +183,7 @@ signoff:
 	    case "$$line" in PASS*) ;; *) status=1 ;; esac; \
 	    echo "$$line ($$(($$(date +%s) - start)) s)" >> $(VERDICTS); \
 	  done; \
+	  step clock-report-tree $(STEP_MAKE) clock-report; \
 	  step clock-report $(STEP_MAKE) clock-report-final; \
 	  step clock-offset $(STEP_MAKE) clock-offset; \
 	  step port-paths $(STEP_MAKE) port-paths; \
@@ -212,7 +213,7 @@ signoff:
 	    for check in $(MF1_CHECKS); do step mf1-$$variant-$$check $(STEP_MAKE) mf1-$$variant-$$check; done; \
 	  done; \
 	else \
-	  for name in sign-off sign-off-eco sign-off-mf1 sign-off-eco-mf1 clock-report clock-offset port-paths exception-endpoints \
+	  for name in sign-off sign-off-eco sign-off-mf1 sign-off-eco-mf1 clock-report-tree clock-report clock-offset port-paths exception-endpoints \
 	    scan-shift floorplan floorplan-cases routed-area routed-area-cases power-breakdown eco-power-breakdown \
 	    mf1-base-power-breakdown mf1-eco-power-breakdown eco-clock-report eco-clock-offset eco-port-paths \
 	    eco-scan-shift eco-floorplan eco-routed-area eco-measure eco-measure-cases eco-equivalence \

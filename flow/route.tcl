@@ -78,8 +78,8 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
 # REPAIR ON ROUTED WIRES
 # A weak gate on a long detailed route can lose a few tenths of a ns against
 # its global route (an xor2 over 900 um of wire lost 0.36 ns in a rebuild
-# with the spare cells). Paths are timed again on the extracted wires, with
-# the capacitance of each corner scaled as the sign-off scales it. Hold
+# with the spare cells). Paths and loads are timed again on the extracted
+# wires, with the capacitance of each corner scaled as the sign-off scales it. Hold
 # is repaired only where it misses, because a margin here added 243 hold
 # buffers and took the utilization past 56%. The changed cells are placed
 # legally, and only the nets on changed or moved cells lose their wires and
@@ -88,6 +88,7 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set routed_setup_margin 0.05          ;# the sign-off read 0.02 ns less than this session on one path
 set routed_hold_margin 0.0
+set routed_cap_margin 5               ;# a flop in the buffer bank drove 301.7 fF of extracted wire, at most 300
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/route.spef
 dict for {corner scale} $corner_capacitance {
@@ -103,6 +104,7 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 remove_fillers
+repair_design -cap_margin $routed_cap_margin
 repair_timing -setup -skip_pin_swap -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement

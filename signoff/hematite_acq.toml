@@ -107,6 +107,11 @@ reason = "flip-flops become scan flip-flops after the floorplan and are stitched
 [power]
 workload = "test=workload"
 
+# Release 1.3 aims 10% below release 1.2's 72.90 mW (run Q5) at the workload.
+[[goal]]
+figure = "power_mw"
+max = 65.6
+
 # REGISTER PAIRING
 [[retimed]]
 registers = ["g_lane*.u_lane.tag_valid*", "g_lane*.u_lane.cand_valid", "g_lane*.u_lane.cand_last"]
