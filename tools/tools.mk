@@ -16,6 +16,10 @@ count_units = $(SYNTH_COMMAND) $(1) units $(2) > $(1)/units.log 2>&1 || { tail -
 LAYOUT_COMMAND = laypnr -exit -no_splash -threads 4
 layout = $(LAYOUT_COMMAND) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 
+# laypnr's detailed_route cures antennas by itself, with diodes. Metal fix 1's
+# held route adds no cell, and its antennas are checked after the splice.
+HELD_ROUTE_OPTIONS = -skip_antennas
+
 # EQUIVALENCE
 EQUIVALENCE_SCRIPT := tools/equivalence.py
 EQUIVALENCE_COMMAND = python3 $(EQUIVALENCE_SCRIPT) --wall 1800
