@@ -62,7 +62,7 @@ $(MF1_DIR)/$(1)/placed.def: $(STAMPS)/mf1-$(1)-fix.sha
 # up to three rounds, and a tap in it sends its net to a whole route.
 STAMP_INPUTS_mf1-$(1)-route = $(MF1_DIR)/$(1)/placed.def $(patsubst %.odb,%.def,$(2)) flow/config.tcl \
   eco/hold_wires.py eco/mf1_route.tcl eco/routed_db.tcl
-STAMP_COMMAND_mf1-$(1)-route = $$(LAYOUT_COMMAND) eco/mf1_route.tcl $$(ECO_ROUTE_ROUNDS)
+STAMP_COMMAND_mf1-$(1)-route = $$(LAYOUT_COMMAND) eco/mf1_route.tcl $$(ECO_ROUTE_ROUNDS) $$(HELD_ROUTE_OPTIONS)
 $(STAMPS)/mf1-$(1)-route.sha: $(MF1_DIR)/$(1)/placed.def
 
 $(MF1_DIR)/$(1)/route.odb: $(STAMPS)/mf1-$(1)-route.sha
@@ -73,7 +73,8 @@ $(MF1_DIR)/$(1)/route.odb: $(STAMPS)/mf1-$(1)-route.sha
 	    --release $(MF1_DIR)/$(1)/released.txt || exit 1; \
 	  rm -f $(MF1_DIR)/$(1)/route_drc.rpt; \
 	  echo "MF1 route round $$$$round"; \
-	  BUILD_DIR=$(MF1_DIR)/$(1) $$(call layout,eco/mf1_route.tcl,$(MF1_DIR)/$(1)/route_$$$$round.log); \
+	  ROUTE_OPTIONS="$$(HELD_ROUTE_OPTIONS)" BUILD_DIR=$(MF1_DIR)/$(1) \
+	    $$(call layout,eco/mf1_route.tcl,$(MF1_DIR)/$(1)/route_$$$$round.log); \
 	  test -f $(MF1_DIR)/$(1)/route_drc.rpt || { echo "FAIL the router wrote no violation report"; exit 1; }; \
 	  grep -q 'violation type' $(MF1_DIR)/$(1)/route_drc.rpt || break; \
 	  test $$$$round -lt $$(ECO_ROUTE_ROUNDS) || { echo "FAIL violations left after $$$$round rounds"; \

@@ -24,9 +24,14 @@ dict for {layer adjustment} $route_adjustments {
 }
 global_route -verbose
 
-# The router's own antenna cure sees only the tap of a held net here, and can
-# only add diodes, which the fix may not. Antennas are checked once the taps
-# are spliced into their parent wiring.
+# A router that cures antennas by itself would see only the tap of a held net
+# here, and could only add diodes, which the fix may not. ROUTE_OPTIONS turns
+# such a cure off. Antennas are checked once the taps are spliced into their
+# parent wiring.
+set route_options {}
+if {[info exists ::env(ROUTE_OPTIONS)]} {
+  set route_options $::env(ROUTE_OPTIONS)
+}
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer $fix_top_layer \
-  -output_drc $build_dir/route_drc.rpt -verbose 1 -skip_antennas
+  -output_drc $build_dir/route_drc.rpt -verbose 1 {*}$route_options
 write_def $build_dir/held_routed.def
