@@ -1,0 +1,247 @@
+Power recovery
+==============
+
+Release 1.3 lowers the workload power of the base at the same function,
+period, outline, lanes, SRAMs and spare clusters. The figure is the sign-off's
+``power_mw``: the testbench's ``workload`` run on the final netlist, with the
+extracted parasitics, at the typical corner. Release 1.2's base read
+72.90 mW (run Q5). The aim was 65.6 mW or less.
+
+Every trial below is a base layout built with ``make finish`` and judged with
+``signoff run --only power`` in a folder of its own, on the commit or work
+tree named. The class table comes from ``scripts/power_breakdown.py`` for Q5.
+For the trials the columns are read from the cell and instance names of each
+power table (scan flip-flops, ``clkbuf``/``clock_leaf`` cells, gates, and all
+other cells but the SRAMs), so their last column also holds repair buffers
+and ties.
+
+The breakdown before
+--------------------
+
+``runs/power_breakdown_q5.txt`` holds the whole table of Q5's base. Its
+classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Power (mW)
+     - Share
+   * - Flip-flops
+     - 10,219
+     - 51.61
+     - 70.8%
+   * - Clock buffers
+     - 1,703
+     - 11.31
+     - 15.5%
+   * - Other logic
+     - 27,339
+     - 8.19
+     - 11.2%
+   * - SRAM macros
+     - 13
+     - 0.95
+     - 1.3%
+   * - Repair buffers
+     - 4,660
+     - 0.78
+     - 1.1%
+   * - Clock gates
+     - 19
+     - 0.05
+     -
+   * - Hold delay cells
+     - 245
+     - 0.02
+     -
+   * - Tie cells, scan_en buffers, spares
+     - 2,706, 1,854, 396
+     - 0.0004 (leakage only)
+     -
+
+The three lanes hold 6,973 of the flip-flops and draw 44 mW of the 51.6. Of
+these, 5,544 are the delay lines (16.4 mW each for I and Q over the three
+lanes) and 1,219 the lane pipeline. The lane gates are open in 92% of the
+workload's core cycles, so these flip-flops are clocked nearly all the time,
+and neither the delay lines nor the pipeline registers have an enable. The
+enabled banks outside the lanes (metric unit, sequencer, capture writer,
+tracker, register block) and the lanes' hypothesis registers draw 6.7 mW,
+most of it clock power: an enabled flip-flop that holds its value draws
+4.3 to 4.9 uW at 115 MHz.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Line aimed at
+     - Change
+     - Power (mW)
+     - Flip-flops / clock buffers / gates / other (mW)
+     - Result
+   * - Q5
+     - (before)
+     - release 1.2, be311a7
+     - 72.904
+     - 51.61 / 11.31 / 0.05 / 9.00
+     -
+   * - W1
+     - flip-flops
+     - clock gates inferred in synthesis on enabled banks of four bits or more: 168 gates for 929 bits in the metric unit, the sequencer and the lanes' hypothesis registers; a buf_4 leaf below each gate
+     - 71.159
+     - 48.26 / 12.22 / 0.40 / 9.32
+     - flip-flops -3.35 mW, but the tree builder drove the sink clusters with buffers, +0.92 mW
+   * - W2
+     - clock buffers, ties
+     - buf_2 leaves below the new gates; ties shared
+     - 70.364
+     - 48.27 / 11.54 / 0.39 / 9.21
+     - repair gave every pin its own tie again (RSZ-9912)
+   * - W3
+     - clock buffers
+     - inverters (inv_2) drive the sink clusters
+     - 69.873
+     - 48.27 / 10.97 / 0.39 / 9.28
+     - -0.49 mW: an inv_2 leaf draws half the internal power of a buf_2 leaf at the same load
+   * - W4
+     - clock buffers
+     - a tree of inverters only
+     - stopped after the tree
+     -
+     - core_clk skew 724 ps and 721 ps of slew at a register
+   * - W5
+     - ties
+     - shared ties held dont_touch, up to 8 pins within 20 um
+     - 69.920
+     - 48.30 / 11.03 / 0.39 / 9.25
+     - 2,707 ties to 778, 19,646 to 5,646 um2; metal fix 1 stopped, see below
+   * - W6
+     - oversized cells
+     - ``repair_timing -recover_power 100`` on the routed wires, keeping 0.2 ns of setup slack
+     - 69.921
+     - 48.29 / 11.02 / 0.39 / 9.25
+     - no gain
+   * - W7
+     - clock buffers
+     - sink clusters of 50 um in place of 100 um
+     - stopped at global route
+     -
+     - 1,493 leaf drivers in place of 1,140, 5,300 um more clock wire, one gcell edge over capacity
+   * - W8
+     - other logic
+     - synthesis with a power weight (``-power 1``)
+     - 70.620
+     - 48.25 / 11.64 / 0.55 / 9.22
+     - 239 gates, more clock buffers
+   * - W9
+     - clock buffers
+     - slew aim of the tree 0.24 ns in place of 0.18 ns
+     - 69.891
+     - 48.29 / 10.96 / 0.39 / 9.28
+     - -0.03 mW, within the spread of two builds; 0.179 ns at the slow corner, not taken
+   * - W10
+     - flip-flops
+     - gates and their enables merged into the plain netlist (below); W3 and W5 kept
+     - 69.892
+     - 48.30 / 11.11 / 0.39 / 9.15
+     - metal fix 1 builds again; 301.7 fF on one flop output in the sign-off's electrical check
+   * - W11
+     - (repair)
+     - loads repaired on the extracted routes
+     - 69.891
+     - 
+     - electrical, slack and power pass; the base of release 1.3 (bbf3fc7)
+
+W1 to W9 were work trees on bb50025 with the change named, W10 the work tree
+of 1aa3399 and W11 commit bbf3fc7.
+
+Metal fix 1 on a new synthesis
+------------------------------
+
+W5 kept the tracker and the register block out of clock gating, as the
+review of the plan asks, yet ``eco/mf1.tcl`` stopped on it:
+
+::
+
+   Error: mf1.tcl, 320 MF1 finds no gate from skid_valid into the drop count alone
+
+The gates changed the timing that synthesis saw elsewhere, and it mapped the
+tracker's and register block's logic anew. In release 1.2's netlist
+``skid_valid`` drives a nand2 and the nand3 that starts the count's carry,
+and an o21ai drives ``axil_rdata[8]``. Sixteen syntheses with other sets of
+gated registers (the cones' source registers left out too, only the lanes,
+only the sequencer, four or eight bits at least), with the operators of
+release 1.2's run followed (``-like``) and with the two modules kept apart,
+all gave another structure in at least one of the two places (run S1). A
+mapping that changes with every gate cannot carry a fix that is found by
+structure.
+
+The synthesis now runs twice. The plain run is release 1.2's, and its netlist
+is byte for byte release 1.2's synthesized netlist. The gated run infers the
+gates, and ``scripts/merge_clock_gates.py`` copies each gate with its enable
+logic (356 cells, cut at register outputs, ports and constants) into the
+plain netlist and moves the 929 flip-flops behind the gates to them. The
+enable multiplexers of the plain netlist stay in front of the gated
+flip-flops, so the merged netlist computes exactly what the plain one does
+whenever a gate is open, and the proof does not need the gated run: the
+synthesized and placed netlists proved equal to the RTL with the plain run's
+hints, and ``eco/mf1.tcl`` found the same carry gate (``_31688_/C``) and read
+mux as on release 1.2. The multiplexers cost about 15,500 um2 against W5,
+which the shared ties pay for (55.936% routed in W11).
+
+The capture writer's 690 enabled bits (1.14 mW) get no gate from the gated
+run in the full design, although a run of the writer alone, with its reset
+synchronizer and a crossing input, gates 676 of them. The cause was not found.
+
+What limits the goal
+--------------------
+
+After gating, the enabled banks outside the tracker and register block draw
+about 0.6 mW. The lanes draw about 50 mW with their clock leaves (delay lines
+33 mW, pipeline about 8 mW, their leaves about 6 mW and the lane gates' upper
+tree), are clocked in 92% of the workload's cycles and are held as they are. The
+4.3 mW still missing is more than the rest of the block can give back without
+them. The best figure, 69.89 mW (-4.1%), stands
+in ``signoff/pending`` against the goal of 65.6 mW. The power between frames,
+with the lane gates shut, is not measured by the sign-off and is not judged
+here.
+
+Run Q7: whole sign-off of b24ede3
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of b24ede3
+(5125 s for the sign-off waves). Verdicts: base SIGNOFF OPEN (27 passed, open:
+goals, the ``power_mw`` row of ``signoff/pending``); revision B, metal fix 1 on
+the base and metal fix 1 on revision B SIGNOFF PASS (29 passed each). Every
+project script of ``make signoff`` passed (49 lines PASS). The lock check was
+not applicable in the clone's folder and was not run there.
+
+=========================  ========  ========  ========  ===========
+figure (Q7)                base      rev B     MF1       rev B + MF1
+=========================  ========  ========  ========  ===========
+power, mW                  69.891    69.892    69.891    69.893
+internal, mW               52.123    52.123    52.123    52.122
+switching, mW              17.752    17.754    17.753    17.755
+leakage, mW                0.0157    0.0157    0.0157    0.0157
+clock network, mW          11.500    11.501    11.501    11.502
+sequential, mW             48.295    48.295    48.295    48.295
+combinational, mW          9.150     9.150     9.150     9.150
+macro, mW                  0.945     0.945     0.945     0.945
+workload energy, nJ        173799    173802    173800    173804
+setup func slow, ns        +0.474    +0.474    +0.474    +0.474
+setup shift slow, ns       +4.472    +4.472    +4.412    +4.412
+hold (fast), ns            +0.097    +0.097    +0.097    +0.097
+utilization, %             55.936    55.936    55.936    55.936
+IR drop, %                 0.111     0.111     0.111     0.111
+=========================  ========  ========  ========  ===========
+
+Against Q5 (72.904 mW) the base draws 4.1% less. The breakdown of Q7's base
+is ``runs/power_breakdown_q7.txt`` (written by ``make power-breakdown``).
+Not done in this run: ``make release`` (the base cannot pass ``--release``
+while its goal is open), the redrawn pictures, and the per-interface port
+slack and per-domain skew tables, which stand in Q7's reports but are not
+copied here.
