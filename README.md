@@ -15,6 +15,20 @@ in the west with its two channels, the grid-metric row on the north edge, the
 tracker memory on the south edge, the lanes in stripes in the east region and
 the register block, writer and sequencer in the north-west.
 
+## Power recovery (release 1.3, open)
+
+Release 1.3 is not made. Run Q7 (`make signoff`, clean clone of b24ede3)
+gives SIGNOFF PASS for `hematite_acq_eco`, `hematite_acq_mf1` and
+`hematite_acq_eco_mf1` and SIGNOFF OPEN for `hematite_acq`: its power is
+69.89 mW against the 65.6 mW goal (72.90 mW in release 1.2, run Q5), listed
+in `signoff/pending` after three attempts. Margins in Q7: setup func +0.474 ns,
+shift +4.41 ns at slow, hold +0.097 ns at fast, utilization 55.94%, IR drop
+0.11%, on all four databases. Open: the power goal, `make release` (cannot
+pass while the goal is open), the redrawn pictures and the README's release
+1.3 tables. The attempts and Q7's figures are in `runs/power_recovery.rst`.
+Release 1.2 below stays the delivered release; run B12 rebuilt its four DEFs
+byte for byte from a9b3703.
+
 ## Release 1.2
 
 This is release 1.2 of the block. Four databases are delivered:
