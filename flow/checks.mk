@@ -95,7 +95,7 @@ exception-endpoints: $(FINAL_GDS)
 # are read as they stand and never rebuilt, because the table belongs to the
 # sign-off run of that netlist. Another database is named with POWER_SIGNOFF
 # and POWER_NETLIST, for example $(ECO_SIGNOFF_OUT) and $(ECO_NETLIST).
-.PHONY: power-breakdown power-breakdown-cases
+.PHONY: power-breakdown power-breakdown-cases merge-cases
 
 POWER_SIGNOFF ?= $(SIGNOFF_OUT)
 POWER_NETLIST ?= $(FINAL_NETLIST)
@@ -129,6 +129,31 @@ power-breakdown-cases:
 	    echo "FAIL $$table with $$netlist: exit $$status, no '$$expected'"; exit 1; \
 	  fi; \
 	done < $(POWER_CASES)/bad_cases.txt
+
+# MERGE OF THE CLOCK GATES
+# The good case must give every line of good.expected in the merge's report or
+# netlist, and each bad case must fail with the reason that bad_cases.txt gives.
+MERGE_CASES := tests/cases/merge
+
+merge-cases:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/merge_clock_gates.py $(MERGE_CASES)/plain.v $(MERGE_CASES)/gated.v $(CHECKS_DIR)/merge_case.v \
+	  > $(CHECKS_DIR)/merge_case.txt || { echo "FAIL the good case fails"; exit 1; }
+	@sed 's/^ *//' $(CHECKS_DIR)/merge_case.txt $(CHECKS_DIR)/merge_case.v > $(CHECKS_DIR)/merge_case_lines.txt; \
+	while IFS= read -r line; do \
+	  grep -qxF "$$line" $(CHECKS_DIR)/merge_case_lines.txt || { echo "FAIL the good case has no line '$$line'"; exit 1; }; \
+	done < $(MERGE_CASES)/good.expected; \
+	echo "PASS the good case gives the expected $$(wc -l < $(MERGE_CASES)/good.expected) lines"
+	@while read -r plain gated expected; do \
+	  python3 scripts/merge_clock_gates.py $(MERGE_CASES)/$$plain $(MERGE_CASES)/$$gated $(CHECKS_DIR)/merge_bad.v \
+	    > /dev/null 2> $(CHECKS_DIR)/merge_case.err; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -qF "$$expected" $(CHECKS_DIR)/merge_case.err; then \
+	    echo "PASS $$plain with $$gated: $$(cat $(CHECKS_DIR)/merge_case.err)"; \
+	  else \
+	    echo "FAIL $$plain with $$gated: exit $$status, no '$$expected'"; exit 1; \
+	  fi; \
+	done < $(MERGE_CASES)/bad_cases.txt
 
 # SIGN-OFF
 # The sign-off runs only on a work tree equal to its last commit and builds

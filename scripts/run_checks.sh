@@ -41,6 +41,9 @@ step mf1-tap-cases 120 make check-taps
 # POWER BREAKDOWN
 step power-breakdown-cases 120 make power-breakdown-cases
 
+# MERGE OF THE CLOCK GATES
+step merge-cases 120 make merge-cases
+
 printf '%s\n' "${results[@]}"
 echo "$passed passed, $failed failed"
 ((failed == 0))

@@ -1,0 +1,4 @@
+// Bad case: a module without cells.
+module top (clk);
+  input clk;
+endmodule
