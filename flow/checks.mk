@@ -95,7 +95,7 @@ exception-endpoints: $(FINAL_GDS)
 # are read as they stand and never rebuilt, because the table belongs to the
 # sign-off run of that netlist. Another database is named with POWER_SIGNOFF
 # and POWER_NETLIST, for example $(ECO_SIGNOFF_OUT) and $(ECO_NETLIST).
-.PHONY: power-breakdown power-breakdown-cases merge-cases
+.PHONY: power-breakdown power-breakdown-cases merge-cases path-excerpts path-excerpts-cases
 
 POWER_SIGNOFF ?= $(SIGNOFF_OUT)
 POWER_NETLIST ?= $(FINAL_NETLIST)
@@ -129,6 +129,40 @@ power-breakdown-cases:
 	    echo "FAIL $$table with $$netlist: exit $$status, no '$$expected'"; exit 1; \
 	  fi; \
 	done < $(POWER_CASES)/bad_cases.txt
+
+# WORST PATHS
+# The worst setup path of each mode at the slow corner and hold path at the
+# fast corner, from a sign-off's timing reports (PATHS_SIGNOFF, by default the
+# base's whole run), named by PATHS_LABEL.
+PATHS_SIGNOFF ?= $(SIGNOFF_OUT)
+PATHS_LABEL ?= $(DESIGN)
+PATHS_TABLE ?= $(CHECKS_DIR)/paths.txt
+PATHS_CASES := tests/cases/paths
+
+path-excerpts:
+	@mkdir -p $(dir $(PATHS_TABLE))
+	python3 scripts/path_excerpts.py $(PATHS_SIGNOFF) --label "$(PATHS_LABEL)" > $(PATHS_TABLE)
+	@sed -n '1,6p' $(PATHS_TABLE)
+
+# The good case must give the lines of good.expected, and each bad case must
+# fail with the reason that bad_cases.txt gives.
+path-excerpts-cases:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/path_excerpts.py $(PATHS_CASES)/good --label case > $(CHECKS_DIR)/paths_case.txt || \
+	  { echo "FAIL the good case fails"; exit 1; }
+	@while IFS= read -r line; do \
+	  grep -qxF "$$line" $(CHECKS_DIR)/paths_case.txt || { echo "FAIL the good case has no line '$$line'"; exit 1; }; \
+	done < $(PATHS_CASES)/good.expected; \
+	echo "PASS the good case gives the expected $$(wc -l < $(PATHS_CASES)/good.expected) lines"
+	@while read -r folder expected; do \
+	  python3 scripts/path_excerpts.py $(PATHS_CASES)/$$folder --label case > /dev/null 2> $(CHECKS_DIR)/paths_case.err; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -qF "$$expected" $(CHECKS_DIR)/paths_case.err; then \
+	    echo "PASS $$folder: $$(cat $(CHECKS_DIR)/paths_case.err)"; \
+	  else \
+	    echo "FAIL $$folder: exit $$status, no '$$expected'"; exit 1; \
+	  fi; \
+	done < $(PATHS_CASES)/bad_cases.txt
 
 # MERGE OF THE CLOCK GATES
 # The good case must give every line of good.expected in the merge's report or

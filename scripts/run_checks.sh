@@ -44,6 +44,9 @@ step power-breakdown-cases 120 make power-breakdown-cases
 # MERGE OF THE CLOCK GATES
 step merge-cases 120 make merge-cases
 
+# WORST-PATH EXCERPTS
+step path-excerpts-cases 120 make path-excerpts-cases
+
 printf '%s\n' "${results[@]}"
 echo "$passed passed, $failed failed"
 ((failed == 0))
