@@ -6,7 +6,9 @@ had no part in it and were given only the requirements and the plan. They
 worked concrete cases through it, recomputed its budgets and reported only
 faults that they could show with a failing case (R1 to R13). A second review
 of the plan found S1 to S6. A third review, of the spare cells and metal fix 1,
-worked cases through the plan against the built block and found M1 to M4.
+worked cases through the plan against the built block and found M1 to M4. A
+fourth review, of the power recovery plan for release 1.3, read it against
+the requirements and the built release 1.2 and found P1 to P5.
 Each fix below is part of the Hematite-ACQ specification or the Hematite-ACQ
 interface. Later changes to the architecture get the same review and are
 added here.
@@ -275,6 +277,66 @@ they come.
      - Plan text corrected. The sequencer's clusters are in the north-west
        region.
      - None needed
+   * - P1
+     - Downsizing judged against the base's 3.5 ns prediction budget could
+       spend about 1.19 ns of the ``pred_ready`` cone, which is revision B's
+       thinnest path (+0.348 ns in release 1.2, into
+       ``u_tracker.drop_count[15]``). Revision B only moves the port buffers,
+       so it would land near -0.8 ns; removing a port buffer would also stop
+       its script.
+     - high
+     - Every recovery step times the prediction port at revision B's repair
+       delay of 4.65 ns, and the port buffers and their pin nets are left
+       alone. A base is taken only when revision B made on it keeps every
+       port path at +0.10 ns or more.
+     - Run W10 (the prediction input at 4.65 ns: +0.621 ns); revision B's
+       port paths in run Q7 (``make eco-port-paths``)
+   * - P2
+     - Clock gating inferred on ``u_tracker.drop_count`` and
+       ``u_regs.axil_rdata`` removes the structures that metal fix 1's
+       script finds (the nand3 from ``skid_valid`` into the count, the o21ai
+       read mux of ``axil_rdata[8]``), so the fix stops or wires the wrong
+       function on the rebuilt base.
+     - high
+     - No gate or restructuring in metal fix 1's cones. The gated synthesis
+       only lends its gates and enable logic to the plain synthesis, whose
+       netlist is release 1.2's byte for byte (specification, Clock
+       gating).
+     - ``make mf1`` on the new base with ``eco/mf1.tcl`` unchanged, and its
+       equivalence proofs (runs W10 and Q7)
+   * - P3
+     - The hold line and the gating line spend the same skew. With 0.265 ns
+       of core skew, the macro clock pins may run early by about 0.335 ns,
+       and coarsely balanced gated branches can take the rest, failing the
+       clock report.
+     - medium
+     - Flip-flop spread per domain after gating at most 0.35 ns, macro
+       offset bounded by a domain skew of 0.55 ns over flip-flops and
+       macros, a leaf buffer below every gate, and skew, insertion and
+       typical clock slew read after the tree, before routing.
+     - The clock report on the tree in ``make signoff``
+       (``clock-report-tree``, runs W11 and Q7)
+   * - P4
+     - Port registers are enabled banks. Gated, their clock moves away from
+       the mean arrival that the port budgets count from, and revision B and
+       metal fix 1 freeze the tree, so a miss could not be mended there.
+     - medium
+     - Port registers stay on ungated clocks. The inferred gates serve only
+       the lanes' hypothesis registers, the metric unit and the sequencer;
+       the prediction output stage and its skid entry, the AXI read data and
+       the stream input register are clocked ungated. Their spread is read
+       after the tree.
+     - The sign-off's clocks check and the port-register rows of the clock
+       report (run Q7)
+   * - P5
+     - Chains stitched by location before the tree join branches of
+       different arrival, and hold repair fills those hops with buffers,
+       where only about 2,670 um2 of headroom is left below 56%.
+     - medium
+     - Chains ordered by gated bank, and the hold cells counted against the
+       headroom after the tree.
+     - The routed-area script and the hold cell count on all four databases
+       (run Q7)
 
 The first review also recomputed and found sound: 49,152 cycles per 96 x 4
 grid with four lanes, the 32-bit record, the macro area and core size, the

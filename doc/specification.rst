@@ -420,6 +420,45 @@ the last samples of a grid still inside the lane, and the last records, the
 peak and the prediction would wait for the next grid. ``scan_en`` opens all
 gates through its ``SCE`` pin.
 
+From release 1.3, synthesis also gates enabled register banks of four bits
+or more: 168 ``sg13g2_slgcp_1`` gates over 929 bits, in the lanes'
+hypothesis registers (NCO rate, phase and frequency words, table address),
+the metric unit's result and peak registers and the sequencer's grid and
+walk registers. Each has ``SCE`` on ``scan_en`` like the gates of the RTL.
+The tracker, the register block and the stream input register are left
+out, so that metal fix 1 finds its cones by structure and the port
+registers stay on ungated clocks near the mean arrival that their budgets
+count from. The capture writer's enabled banks (690 bits) get no gate from
+the synthesis, for a cause that was not found (run S2 in the power recovery
+record).
+
+The gated synthesis only lends its gates: ``scripts/merge_clock_gates.py``
+copies each inferred gate and its enable logic into the plain synthesis and
+moves the flip-flops behind it, and the plain netlist keeps its enable
+multiplexers in front of them. The netlist therefore computes what release
+1.2's does whenever a gate is open, and the plain synthesis stays release
+1.2's byte for byte. The clock tree drives its sink clusters with
+inverters and puts a leaf buffer below every gate.
+
+Power
+-----
+
+The sign-off measures the workload's power: the testbench's ``workload``
+run on the final netlist, with the extracted parasitics, at the typical
+corner (1.2 V, 25 C) and 115 MHz. Release 1.2's base drew 72.90 mW (run
+Q5). The release 1.3 target is 65.6 mW, 10% less, as a goal of the base
+configuration; the recovered base draws 69.89 mW (-4.1%, run Q7),
+and the goal is listed as missed in ``signoff/pending``.
+
+What limits it is the lanes. The three lanes' delay lines (77 stages of 24
+bits each) and pipelines shift on every cycle of a pass, and the lane gates
+are open in 92% of the workload's core cycles, so about 50 mW of the block's
+power (flip-flops and their clock leaves) is drawn by registers that cannot
+be gated without changing the delay lines, which are kept as they are. The
+power between frames, with the lane gates shut, is not measured by the
+sign-off and is not judged. The breakdown by unit and cell class is written
+by ``make power-breakdown``; ``runs/power_recovery.rst`` has each attempt.
+
 Floorplan
 ---------
 

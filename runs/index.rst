@@ -339,3 +339,179 @@ ideal clocks before the tree. Area is the standard-cell area without fill.
      - 
      - 
      - handoff
+   * - W1 clock gates inferred
+     - work tree on bb50025
+     - 3
+     - GDS, sign-off power only: 71.159 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power_recovery
+   * - W2 buf_2 leaves, shared ties
+     - work tree on bb50025
+     - 3
+     - GDS, sign-off power only: 70.364 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power_recovery
+   * - W3 inverter sink clusters
+     - work tree on bb50025
+     - 3
+     - GDS, sign-off power only: 69.873 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power_recovery
+   * - W4 inverter-only tree (stopped)
+     - work tree on bb50025
+     - 3
+     - stopped after the tree: core_clk skew 724 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power_recovery
+   * - W5 shared ties held
+     - work tree on bb50025
+     - 3
+     - GDS, sign-off power only: 69.920 mW; metal fix 1 stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power_recovery
+   * - W6 power recovery on routes
+     - work tree on bb50025
+     - 3
+     - GDS, sign-off power only: 69.921 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power_recovery
+   * - W7 50 um sink clusters (stopped)
+     - work tree on bb50025
+     - 3
+     - stopped at global route: one gcell edge over capacity
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power_recovery
+   * - W8 synthesis power weight
+     - work tree on bb50025
+     - 3
+     - GDS, sign-off power only: 70.620 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power_recovery
+   * - W9 tree slew aim 0.24 ns
+     - work tree on bb50025
+     - 3
+     - GDS, sign-off power only: 69.891 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power_recovery
+   * - W10 gates merged into the plain netlist
+     - work tree of 1aa3399
+     - 3
+     - GDS, sign-off power and electrical: 69.892 mW; one flop at 301.7 fF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power_recovery
+   * - W11 repair on extracted routes
+     - bbf3fc7
+     - 3
+     - GDS, sign-off power, slack and electrical pass: 69.891 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power_recovery
+   * - S1 gated syntheses for metal fix 1
+     - work trees on bb50025
+     - 3
+     - 16 syntheses: every one changed metal fix 1's cones
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power_recovery
+   * - S2 writer gating syntheses
+     - work tree of 9d7372c
+     - 3
+     - 10 gated syntheses: no gate in the capture writer in any
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power_recovery
+   * - B12 rebuild of release 1.2
+     - a9b3703 (clean clone)
+     - 3
+     - GDS of all four: the four DEFs of release 1.2 byte for byte
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power_recovery
+   * - B13 rebuild of release 1.2, paths
+     - a9b3703 (clean clone)
+     - 3
+     - GDS of the base and revision B, sign-off slack and clocks only; metal fix 1 on both
+     - +0.177 (sign-off), both
+     - 0
+     - +0.096 (fast), both
+     - 
+     - 
+     - 
+     - power_recovery
+   * - Q7 four databases, release 1.3 candidate
+     - b24ede3 (clean clone)
+     - 3
+     - GDS of all four, whole sign-off: base SIGNOFF OPEN (power goal), three SIGNOFF PASS, 49 of 49 steps
+     - +0.474 (sign-off), all four
+     - 0
+     - +0.097 (fast), all four
+     - 0
+     - 0, all four
+     - 48,705 cells, 55.936%, 33 clusters
+     - power_recovery

@@ -195,7 +195,53 @@ which the shared ties pay for (55.936% routed in W11).
 
 The capture writer's 690 enabled bits (1.14 mW) get no gate from the gated
 run in the full design, although a run of the writer alone, with its reset
-synchronizer and a crossing input, gates 676 of them. The cause was not found.
+synchronizer and a crossing input, gates 676 of them. Ten gated syntheses of
+the full design (run S2, work tree of 9d7372c, scratch copies of the synthesis
+script) looked for the cause; each changed one thing against the gated run of
+``tools/synth.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - S2a
+     - the stream input registers taken off the list of registers kept ungated
+     - the same netlist (same cell report), 168 gates for 929 bits
+   * - S2b
+     - the constraints without the exceptions from ``core_clk`` and ``axi_clk`` into ``smp_clk``
+     - 168 gates for 929 bits, none in the writer
+   * - S2c
+     - gating asked for the writer's registers alone
+     - no gate: the synthesis reports that no enable can be taken
+   * - S2d
+     - S2c, and the constraints without any clock-crossing exception
+     - no gate, same report
+   * - S2e
+     - S2c, and constraints of three clocks, the mode's case analysis, the reset and stream input delays and asynchronous clock groups only
+     - no gate, same report
+   * - S2f
+     - S2c, and the three reset ports named as resets
+     - no gate, same report
+   * - S2g
+     - S2c, on a copy of the RTL whose ``smp_clk`` reset synchronizer asserts synchronously, as the other two do
+     - no gate, same report
+   * - S2h
+     - S2c, with a weight on power (``-power 1``)
+     - no gate, same report
+   * - S2i
+     - S2c, without the register policy that pairs registers by name
+     - no gate, same report
+   * - S2k
+     - S2c, with gates that the writer's asynchronous reset shuts
+     - no gate, same report
+
+So neither the constraints, the reset synchronizer, the register policy nor a
+weight on power decides it, and the cause lies in how the synthesis reads the
+writer inside the full design, which its messages do not tell. An RTL clock
+gate in the writer would need a change of the frozen RTL, and at 1.14 mW it
+could not close the goal (4.3 mW missing), so none was made.
 
 What limits the goal
 --------------------
