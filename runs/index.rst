@@ -496,10 +496,21 @@ ideal clocks before the tree. Area is the standard-cell area without fill.
    * - B13 rebuild of release 1.2, paths
      - a9b3703 (clean clone)
      - 3
-     - GDS of the base and revision B, sign-off slack and clocks only; metal fix 1 on both
+     - GDS of all four; sign-off slack and clocks only on the base and revision B
      - +0.177 (sign-off), both
      - 0
      - +0.096 (fast), both
+     - 
+     - 
+     - 
+     - power_recovery
+   * - B14 second rebuild of release 1.2
+     - a9b3703 (clean clone)
+     - 3
+     - GDS of all four: the four DEFs of B13 byte for byte
+     - 
+     - 
+     - 
      - 
      - 
      - 

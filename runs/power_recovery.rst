@@ -256,6 +256,42 @@ in ``signoff/pending`` against the goal of 65.6 mW. The power between frames,
 with the lane gates shut, is not measured by the sign-off and is not judged
 here.
 
+Release 1.2 rebuilt: runs B12, B13 and B14
+------------------------------------------
+
+Run B12, in an earlier session, built ``make finish eco mf1`` on a clean
+clone of a9b3703 and compared the four DEFs with those of run Q5: byte for
+byte equal. Q5's files were not kept and their hashes were not recorded, so
+runs B13 and B14 record them now. Each is ``make finish eco mf1`` on its own
+clean clone of a9b3703 (B13 from 17:40, B14 from 18:15, four threads). Their
+four DEFs are equal byte for byte:
+
+======================  ==================================================================
+database                ``final.def`` sha256 (B13 and B14)
+======================  ==================================================================
+base                    81ed597212f2618bed61f7ad5bbb29d9e0fabacd4f2b2f6c7f43302441522430
+revision B              161b09d27fd90ee03ac0737ddc1dc37b3fa92e2d38874da83133d50fa3d815ea
+metal fix 1, base       6e47ab43ab3ba5a749c3a4db371a716ffe6b684fe3bf33f73dc964fce2cc72f0
+metal fix 1, rev. B     356ec7c46c919535c8f28cfd52618250f174d8db5b8701f1cd2815954f404aa5
+======================  ==================================================================
+
+The synthesized netlist of both (sha256 d21bfaf5...) is byte for byte the
+plain synthesis of release 1.3's flow. On B13's base and revision B,
+``signoff run --only slack,clocks`` (own output folders) passed 39 of 39
+slack items each, with release 1.2's figures: setup func +0.177 ns and shift
++4.677 ns at slow, hold +0.096 ns at fast, as Q5 recorded. Their worst
+paths, the "before" of this record, are ``runs/paths/b13_base.txt`` and
+``runs/paths/b13_revision_b.txt`` (``make path-excerpts``):
+
+=================  =======  =========================================================================
+report             slack    start point -> end point (B13, base and revision B alike)
+=================  =======  =========================================================================
+setup func slow    +0.1771  ``u_sequencer.grid_first[4]`` -> ``u_tracker.dividend[30]``
+setup shift slow   +4.6765  ``axil_araddr[3]`` (input) -> ``u_regs.axil_rdata[16]``
+hold func fast     +0.0962  ``u_bank.issued_index[3]`` -> ``u_bank.captured_index[2]``
+hold shift fast    +0.0962  ``u_bank.issued_index[3]`` -> ``u_bank.captured_index[2]``
+=================  =======  =========================================================================
+
 Run Q7: whole sign-off of b24ede3
 ---------------------------------
 
