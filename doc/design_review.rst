@@ -290,7 +290,7 @@ they come.
        alone. A base is taken only when revision B made on it keeps every
        port path at +0.10 ns or more.
      - Run W10 (the prediction input at 4.65 ns: +0.621 ns); revision B's
-       port paths in run Q7 (``make eco-port-paths``)
+       port paths in runs Q7 and Q8 (``make eco-port-paths``: +0.612 ns in Q8)
    * - P2
      - Clock gating inferred on ``u_tracker.drop_count`` and
        ``u_regs.axil_rdata`` removes the structures that metal fix 1's
@@ -303,7 +303,7 @@ they come.
        netlist is release 1.2's byte for byte (specification, Clock
        gating).
      - ``make mf1`` on the new base with ``eco/mf1.tcl`` unchanged, and its
-       equivalence proofs (runs W10 and Q7)
+       equivalence proofs (runs W10, Q7 and Q8)
    * - P3
      - The hold line and the gating line spend the same skew. With 0.265 ns
        of core skew, the macro clock pins may run early by about 0.335 ns,
@@ -315,7 +315,7 @@ they come.
        macros, a leaf buffer below every gate, and skew, insertion and
        typical clock slew read after the tree, before routing.
      - The clock report on the tree in ``make signoff``
-       (``clock-report-tree``, runs W11 and Q7)
+       (``clock-report-tree``, runs W11, Q7 and Q8)
    * - P4
      - Port registers are enabled banks. Gated, their clock moves away from
        the mean arrival that the port budgets count from, and revision B and
@@ -327,7 +327,7 @@ they come.
        the stream input register are clocked ungated. Their spread is read
        after the tree.
      - The sign-off's clocks check and the port-register rows of the clock
-       report (run Q7)
+       report (runs Q7 and Q8)
    * - P5
      - Chains stitched by location before the tree join branches of
        different arrival, and hold repair fills those hops with buffers,
@@ -336,7 +336,7 @@ they come.
      - Chains ordered by gated bank, and the hold cells counted against the
        headroom after the tree.
      - The routed-area script and the hold cell count on all four databases
-       (run Q7)
+       (runs Q7 and Q8)
 
 The first review also recomputed and found sound: 49,152 cycles per 96 x 4
 grid with four lanes, the 32-bit record, the macro area and core size, the

@@ -228,10 +228,45 @@ drop of the chip grid adds to that of the block, the block grid is designed
 for 2% from the block pins to the cells, and 1% is left for the chip grid from
 the supply to the block pins (12 mV at the nominal 1.2 V). The sign-off
 measures the block alone, with ideal supplies at its pins, on the power of
-the testbench's workload run (72.9 mW). The worst drop is 0.11% (1.29 mV)
-in every database (run Q3), so the chip grid may take up to 2.89% of the
-rail at the block pins and still meet the specification. Revision B and the
-metal fixes change no supply wire.
+the testbench's workload run. In release 1.3's candidate the worst drop is
+0.111% (1.336 mV) in every database (run Q8), so the chip grid may take up
+to 2.88% of the rail at the block pins and still meet the specification.
+Revision B and the metal fixes change no supply wire.
+
+Power and rail current of each database, on the workload at the typical
+corner (1.2 V, 25 C, 115 MHz), from the sign-off's power check. The current
+is the workload's average, power over 1.2 V, drawn through ``VDD`` and
+returned through ``VSS``; peaks within a cycle are not given by this
+analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Release 1.2 (run Q5)
+     - Release 1.3 candidate (run Q8)
+     - Rail current, release 1.3 candidate
+   * - Base
+     - 72.90 mW
+     - 69.89 mW
+     - 58.2 mA
+   * - Revision B
+     - 72.91 mW
+     - 69.89 mW
+     - 58.2 mA
+   * - Metal fix 1 on the base
+     - 72.91 mW
+     - 69.89 mW
+     - 58.2 mA
+   * - Metal fix 1 on revision B
+     - 72.91 mW
+     - 69.89 mW
+     - 58.2 mA
+
+The delivered databases are those of release 1.2 (60.8 mA). Release 1.3's
+candidate is not released: its base misses the specification's power goal
+of 65.6 mW. The power between frames, with the lane gates shut, is not
+measured.
 
 Pin order
 ---------

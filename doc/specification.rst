@@ -447,7 +447,7 @@ The sign-off measures the workload's power: the testbench's ``workload``
 run on the final netlist, with the extracted parasitics, at the typical
 corner (1.2 V, 25 C) and 115 MHz. Release 1.2's base drew 72.90 mW (run
 Q5). The release 1.3 target is 65.6 mW, 10% less, as a goal of the base
-configuration; the recovered base draws 69.89 mW (-4.1%, run Q7),
+configuration; the recovered base draws 69.89 mW (-4.1%, runs Q7 and Q8),
 and the goal is listed as missed in ``signoff/pending``.
 
 What limits it is the lanes. The three lanes' delay lines (77 stages of 24
@@ -534,7 +534,7 @@ and of the chip grid above it add, so we design the block grid for 2% at the
 block pins and leave 1% of the rail to the TopMetal2 grid of the chip. At the
 nominal 1.2 V that is 24 mV in the block and 12 mV for the chip. The
 sign-off run measures 0.13% with the workload's 72.0 mW, fed at the block's
-TopMetal1 pins (run F1).
+TopMetal1 pins (run F1), and 0.111% with release 1.3's 69.89 mW (run Q8).
 
 Sizes and margins
 -----------------

@@ -327,3 +327,168 @@ Not done in this run: ``make release`` (the base cannot pass ``--release``
 while its goal is open), the redrawn pictures, and the per-interface port
 slack and per-domain skew tables, which stand in Q7's reports but are not
 copied here.
+
+Run Q8: whole sign-off of a6b4a3f
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of a6b4a3f, whose
+design files are those of b24ede3, in a folder beside the project's own so
+that the lock check runs (17:39 to 20:41; build 575 s, revision B 79 s, metal
+fix 1 220 s, sign-off waves 9,312 s, slower than Q7 because other runs
+shared the machine). Verdicts:
+
+* ``hematite_acq``: SIGNOFF OPEN, 28 passed, open: goals (``power_mw``
+  69.891 mW against 65.6, the row of ``signoff/pending``); the lock check
+  passed.
+* ``hematite_acq_eco``, ``hematite_acq_mf1``, ``hematite_acq_eco_mf1``:
+  SIGNOFF PASS, 30 passed each.
+* Every project script of ``make signoff`` passed: 49 of the 50 lines of its
+  verdict list are PASS, and the one FAIL is the base's OPEN verdict.
+
+Every figure of Q8 equals Q7's, and the base's breakdown is byte for byte
+``runs/power_breakdown_q7.txt``. ``runs/q8_excerpts.txt`` holds the verdict
+lines, the clock reports and the port paths, and ``runs/paths/q8_*.txt`` the
+worst paths of each database (``make path-excerpts``).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Each cell gives release 1.2 (run Q5, or B13 where Q5 recorded no such
+figure), then release 1.3's candidate (run Q8). B13's power on revision B and
+both metal fixes comes from ``signoff run --only power`` on its databases,
+whose totals equal Q5's to the last digit recorded (72.9062, 72.9078 and
+72.9099 mW). Power is the sign-off's, at
+the typical corner on the workload. Setup and hold are the sign-off's worst
+in each mode. Port slack is the project's port-path session on the
+sign-off's parasitics against each database's own budgets (setup at slow).
+Clock rows are the project's clock report on the extracted base, at slow.
+Cell classes are those of ``make power-breakdown``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Revision B
+     - MF1 on the base
+     - MF1 on revision B
+   * - Power, mW
+     - 72.904 -> 69.891 (-4.13%)
+     - 72.906 -> 69.892
+     - 72.908 -> 69.891
+     - 72.910 -> 69.893
+   * - Switching, internal, mW
+     - 17.800, 55.089 -> 17.752, 52.123
+     - 17.802, 55.088 -> 17.754, 52.123
+     - 17.804, 55.089 -> 17.753, 52.123
+     - 17.806, 55.088 -> 17.755, 52.122
+   * - Leakage, mW
+     - 0.0156 -> 0.0157
+     - 0.0156 -> 0.0157
+     - 0.0156 -> 0.0157
+     - 0.0156 -> 0.0157
+   * - Clock network, mW
+     - 11.353 -> 11.500
+     - 11.355 -> 11.501
+     - 11.357 -> 11.501
+     - 11.359 -> 11.502
+   * - Sequential, combinational, macro, mW
+     - 51.608, 8.997, 0.946 -> 48.295, 9.150, 0.945
+     - 51.608, 8.997, 0.946 -> 48.295, 9.150, 0.945
+     - 51.608, 8.997, 0.946 -> 48.295, 9.150, 0.945
+     - 51.608, 8.997, 0.946 -> 48.295, 9.150, 0.945
+   * - Workload energy, nJ
+     - 181,292 -> 173,799
+     - 181,297 -> 173,802
+     - 181,301 -> 173,800
+     - 181,306 -> 173,804
+   * - Setup func, slow, ns
+     - +0.177 -> +0.474
+     - +0.177 -> +0.474
+     - +0.177 -> +0.474
+     - +0.177 -> +0.474
+   * - Setup shift, slow, ns
+     - +4.677 -> +4.472
+     - +4.677 -> +4.472
+     - +4.205 -> +4.412
+     - +4.205 -> +4.412
+   * - Hold, every mode, fast, ns
+     - +0.096 -> +0.097
+     - +0.096 -> +0.097
+     - +0.096 -> +0.097
+     - +0.096 -> +0.097
+   * - Sample stream in, ns
+     - +12.775 -> +12.642
+     - +12.775 -> +12.642
+     - +12.775 -> +12.642
+     - +12.775 -> +12.642
+   * - AXI4-Lite in / out, ns
+     - +2.348 / +7.181 -> +2.141 / +7.242
+     - +2.348 / +7.181 -> +2.141 / +7.242
+     - +1.875 / +7.176 -> +2.080 / +7.240
+     - +1.875 / +7.176 -> +2.080 / +7.240
+   * - ``pred_ready`` in / prediction out, ns
+     - +1.288 / +3.797 -> +1.452 / +3.788
+     - +0.348 / +2.915 -> +0.612 / +2.814
+     - +1.262 / +3.794 -> +1.444 / +3.789
+     - +0.322 / +2.910 -> +0.602 / +2.813
+   * - Port hold, worst interface, fast, ns
+     - not recorded -> +0.106 (AXI out)
+     - not recorded -> +0.106 (AXI out)
+     - not recorded -> +0.105 (AXI out)
+     - not recorded -> +0.105 (AXI out)
+   * - Clock insertion, latest (slow), ns
+     - 1.705 -> 1.983 (core_clk)
+     - same tree
+     - same tree
+     - same tree
+   * - Skew core_clk, smp_clk, axi_clk (slow), ns
+     - 0.265, 0.110, 0.085 -> 0.281, 0.164, 0.069
+     - same tree
+     - same tree
+     - same tree
+   * - Utilization (routed-area script), %
+     - 55.943 -> 55.936
+     - 55.943 -> 55.936
+     - 55.943 -> 55.936
+     - 55.943 -> 55.936
+   * - Placed cells
+     - 49,154 -> 48,705
+     - 49,154 -> 48,705
+     - 49,154 -> 48,705
+     - 49,154 -> 48,705
+   * - Clock buffers and inverters, clock gates
+     - 1,703, 19 -> 2,028, 187
+     - same
+     - same
+     - same
+   * - Hold delay cells, ties, ``scan_en`` buffers
+     - 245, 2,706, 1,854 -> 159, 777, 1,936
+     - same
+     - same
+     - same
+   * - Spare cells (unused)
+     - 396 -> 396
+     - 396 -> 396
+     - 378 -> 378
+     - 378 -> 378
+   * - Static IR drop
+     - 0.11% (1.29 mV) -> 0.111% (1.336 mV)
+     - same
+     - same
+     - same
+
+Insertion rose by 0.28 ns, because the gated registers sit one gate and one
+leaf deeper and the sink clusters are driven by inverters; it stays under
+the 3.0 ns target. Revision B's ``pred_ready`` path, the thinnest port path,
+gained 0.26 ns (P1), since repair on the extracted routes times the
+prediction port at revision B's delay.
+
+The review rows in Q8: P1, revision B's port paths +0.612 ns in and
++2.814 ns out; P2, ``eco/mf1.tcl`` found the same carry gate
+(``_31688_/C``) and read mux and both metal fix equivalence steps passed;
+P3, on the tree core_clk skew 0.222 ns with a flip-flop spread of 0.156 ns,
+typical clock pin slew 0.119 ns, insertion 1.785 ns at slow; P4, the
+sign-off's clocks check passed on all four (port skew 0.142 ns) and the
+port registers' offsets stand in the clock report's last column; P5,
+routed utilization 55.936% on all four with 159 hold delay cells.

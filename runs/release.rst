@@ -53,6 +53,189 @@ commit. It wrote the base and revision B ``final.def`` and the base
 ``final.v`` byte for byte as run L1 did (sha256 fe870d4d..., 2d96e951...,
 720ecbdc...), so release 1.1 stays buildable.
 
+Release 1.2 targets and results
+-------------------------------
+
+This is the targets table of the README as it stood for release 1.2. Its
+figures come from run Q5 (commit be311a7, a clean clone). Port slack comes
+from the project's port-path session on the sign-off's parasitics and library,
+at the slow corner, against each database's own budgets. The clock rows come
+from the project's clock report on the layout flow's parasitics, and the rest
+from the sign-off command unless the row says otherwise. MF1 is metal fix 1.
+``runs/index.rst`` lists every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Base
+     - Revision B
+     - MF1 on the base
+     - MF1 on revision B
+   * - Sign-off
+     - SIGNOFF PASS
+     - PASS, 29 checks
+     - PASS, 30 checks
+     - PASS, 30 checks
+     - PASS, 30 checks
+   * - Setup, func, slow
+     - no violation
+     - +0.177 ns
+     - +0.177 ns
+     - +0.177 ns
+     - +0.177 ns
+   * - Setup, shift, slow
+     - no violation
+     - +4.677 ns
+     - +4.677 ns
+     - +4.205 ns
+     - +4.205 ns
+   * - Hold, every mode, fast
+     - no violation
+     - +0.096 ns
+     - +0.096 ns
+     - +0.096 ns
+     - +0.096 ns
+   * - Sample stream input delay
+     - 10.0 ns
+     - +12.775 ns
+     - +12.775 ns
+     - +12.775 ns
+     - +12.775 ns
+   * - AXI4-Lite input and output delay
+     - 7.8 ns
+     - +2.348 ns in, +7.181 ns out
+     - same
+     - +1.875 ns in, +7.176 ns out
+     - +1.875 ns in, +7.176 ns out
+   * - Prediction port input and output delay
+     - 3.5 ns (base), 4.35 ns (revision B)
+     - +1.288 ns in, +3.797 ns out
+     - +0.348 ns in, +2.915 ns out
+     - +1.262 ns in, +3.794 ns out
+     - +0.322 ns in, +2.910 ns out
+   * - Clock insertion
+     - 3.0 ns or less
+     - 1.705 ns latest arrival (core_clk, slow), clock report
+     - same tree
+     - same tree
+     - same tree
+   * - Clock skew per domain
+     - 0.6 ns or less
+     - 0.265 ns core_clk, 0.110 ns smp_clk, 0.085 ns axi_clk (slow), clock report
+     - same
+     - same
+     - same
+   * - core_clk and axi_clk mean insertion
+     - within 0.15 ns
+     - 0.052 ns (slow), clock report
+     - same
+     - same
+     - same
+   * - Static IR drop per rail
+     - 3% or less (2% in the block)
+     - 0.11% (1.29 mV) at 72.9 mW
+     - same
+     - same
+     - same
+   * - Layers
+     - signals Metal1 to Metal5, grid Metal5 and TopMetal1
+     - no wire above Metal5, TopMetal2 empty
+     - same
+     - same; Metal1 to Metal3, Via1 and Via2 changed against the base
+     - same; the same layers changed against revision B
+   * - Outline, fixed at RTL freeze
+     - 1.6:1, die_area_um2 4,781,000 to 4,782,500
+     - die 2,756.16 x 1,735.02 um, 4,781,993 um2
+     - same
+     - same
+     - same
+   * - Utilization
+     - 56% on the routed design
+     - 55.943%, routed-area script
+     - 55.943%
+     - 55.943%
+     - 55.943%
+   * - Placed cells, spares among them
+     - about 31,000 (plan)
+     - 49,154, 396 spares in 33 clusters
+     - 49,154
+     - 49,154, 378 spares left
+     - 49,154, 378 spares left
+   * - Throughput, 196,608 / (grid_cycles x lanes)
+     - at least 0.99
+     - 0.99954 (65,566 cycles, 3 lanes)
+     - same netlist
+     - same
+     - same
+   * - DRC and LVS
+     - no marker
+     - 0 markers (main and extra rules), LVS pass
+     - same
+     - same
+     - same
+   * - Coverage, lines and branches
+     - 90%
+     - 99.79%, 99.49%
+     - same RTL
+     - 99.79%, 99.49% (patched RTL)
+     - same
+   * - Mutants caught
+     - 26 of 30, 14 of 20 in control
+     - 26 of 30, 20 of 20
+     - same RTL
+     - 26 of 30, 20 of 20
+     - same
+   * - Scan chains
+     - 8, one clock domain each
+     - 6 x 1,430 core_clk, 816 axi_clk, 823 smp_clk
+     - same chains
+     - same chains
+     - same chains
+   * - ECO: cells added or moved
+     - 3% of 49,154 (1,474)
+     -
+     - 0 added, 66 moved (0.13%)
+     -
+     -
+   * - ECO: clock tree, SRAMs, other pins
+     - unchanged
+     -
+     - unchanged (1,703 buffers, 19 gates, 13 SRAMs, 172 other pins)
+     -
+     -
+   * - Metal fix: cells, pins, clock tree, base layers
+     - unchanged against the parent
+     -
+     -
+     - unchanged, and Via3 to TopMetal2 (frozen, 15 of 15)
+     - unchanged, and Via3 to TopMetal2 (frozen, 15 of 15)
+   * - Metal fix: spares used, nets rerouted
+     -
+     -
+     -
+     - 18, 48 (21 of them taps on kept wiring)
+     - 18, 48 (21 taps)
+   * - Metal fix: worst path through its new nets
+     - no violation
+     -
+     -
+     - +1.875 ns setup (slow), +0.373 ns hold (fast)
+     - +1.875 ns setup, +0.373 ns hold
+   * - Equivalence
+     - proved
+     -
+     - with the base
+     - with the patched RTL's synthesis
+     - with the patched RTL's synthesis
+   * - Power (workload)
+     -
+     - 72.90 mW
+     - 72.91 mW
+     - 72.91 mW
+     - 72.91 mW
+
 Release 1.1
 -----------
 
