@@ -537,3 +537,14 @@ ideal clocks before the tree. Area is the standard-cell area without fill.
      - 0, all four
      - 48,705 cells, 55.936%, 33 clusters; 69.891 mW
      - power_recovery
+   * - RL5 release bars, release 1.3 candidate
+     - 0e02078 (databases of Q8)
+     - 3
+     - release sign-off of all four: revision B and both metal fixes SIGNOFF PASS, the base SIGNOFF FAIL on its power goal alone
+     - +0.474 (sign-off), all four
+     - 0
+     - +0.097 (fast), all four
+     - 0
+     - 0, all four
+     - 48,705 cells, 55.936%
+     - release

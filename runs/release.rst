@@ -1,6 +1,33 @@
 Releases
 ========
 
+Release 1.3 candidate (not released)
+------------------------------------
+
+RL5 is ``make release`` on commit 0e02078, run in the work folder of run Q8
+after that commit was pulled; it holds Q8's figures in ``runs/signoff.csv``.
+``make finish eco mf1 mf1-synth`` found every stage up to date, so Q8's
+databases were taken as built. The sign-off then ran with ``--release`` in
+two waves of two configurations with four jobs each, from 20:47 (the base and
+revision B to 21:41, the two metal fixes to 22:20; 5,542 s in all), slower than RL4 because other
+runs shared the machine. Its verdict lines:
+
+::
+
+   SIGNOFF FAIL hematite_acq (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+   FAIL  goals        3 of 4 items passed
+           fail power_mw: 69.891 (at most 65.6) [open: ...]
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS hematite_acq_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS hematite_acq_mf1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS hematite_acq_eco_mf1: 31 passed; not applicable: rebuilt, levels, faults
+
+The release bars leave nothing open, so the base's missed power goal, which
+the whole sign-off lists as pending, fails them; every other check of the
+base passed, the record check included. ``make release`` therefore exits
+with an error, and release 1.3 is not made: release 1.2 stays the delivered
+release.
+
 Release 1.2
 -----------
 

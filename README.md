@@ -10,28 +10,97 @@ per beam and slot to predict the next burst. It is one flat block,
 
 <img src="doc/layout.png" width="480" alt="Routed base layout">
 
-The picture is the routed base layout at the fixed outline: the buffer bank
-in the west with its two channels, the grid-metric row on the north edge, the
-tracker memory on the south edge, the lanes in stripes in the east region and
-the register block, writer and sequencer in the north-west.
+The picture is the routed base layout of release 1.3's candidate (run Q8,
+commit a6b4a3f): the buffer bank in the west with its two channels, the
+grid-metric row on the north edge, the tracker memory on the south edge, the
+lanes in stripes in the east region and the register block, writer and
+sequencer in the north-west. `doc/gates.png` marks the 187 clock gates
+(yellow) and the 33 spare clusters (green) of the same database.
 
-## Power recovery (release 1.3, open)
+## Release 1.3: power recovery (candidate, not released)
 
-Release 1.3 is not made. Run Q7 (`make signoff`, clean clone of b24ede3)
-gives SIGNOFF PASS for `hematite_acq_eco`, `hematite_acq_mf1` and
-`hematite_acq_eco_mf1` and SIGNOFF OPEN for `hematite_acq`: its power is
-69.89 mW against the 65.6 mW goal (72.90 mW in release 1.2, run Q5), listed
-in `signoff/pending` after three attempts. Margins in Q7: setup func +0.474 ns,
-shift +4.41 ns at slow, hold +0.097 ns at fast, utilization 55.94%, IR drop
-0.11%, on all four databases. Open: the power goal, `make release` (cannot
-pass while the goal is open), the redrawn pictures and the README's release
-1.3 tables. The attempts and Q7's figures are in `runs/power_recovery.rst`.
-Release 1.2 below stays the delivered release; run B12 rebuilt its four DEFs
-byte for byte from a9b3703.
+Release 1.3 lowers the block's power at the same function, period, outline,
+lanes, SRAMs and spare clusters. Synthesis adds 168 clock gates (each with
+`SCE` on `scan_en`) to 929 enabled register bits of the lanes, the metric
+unit and the sequencer; the gated synthesis only lends its gates and enable
+logic to the plain one, so metal fix 1 runs unchanged. The clock tree drives
+its sink clusters with inverters, ties are shared, chains are ordered by
+gated bank, and repair works on the extracted routes. The RTL is that of
+release 1.2.
 
-## Release 1.2
+Run Q8 (`make signoff` on a clean clone of a6b4a3f, whose design files are
+those of b24ede3) rebuilt the four databases and gave SIGNOFF PASS for
+`hematite_acq_eco`, `hematite_acq_mf1` and `hematite_acq_eco_mf1` and
+SIGNOFF OPEN for `hematite_acq`. The one open item of the base is its power
+goal: 69.89 mW against 65.6 mW (72.90 mW in release 1.2, -4.1%), listed in
+`signoff/pending` after three attempts. Every project script of `make
+signoff` passed, and the lock check passed. The lanes' delay lines and
+pipelines, clocked in 92% of the workload's cycles and kept as they are,
+draw about 50 mW with their clock leaves, which leaves too little elsewhere
+to reach the goal (`runs/power_recovery.rst`).
 
-This is release 1.2 of the block. Four databases are delivered:
+Run RL5 (`make release` on 0e02078 with Q8's databases) gives SIGNOFF PASS
+with `--release` for revision B and both metal fixes, and SIGNOFF FAIL for
+the base, whose one failed check is that goal (`runs/release.rst`). Release
+1.3 is therefore not made, and release 1.2 (a9b3703) below stays the
+delivered release. Two clean rebuilds of a9b3703 (runs B13 and B14) give the
+same four DEFs byte for byte; their hashes are in `runs/power_recovery.rst`.
+
+## Targets and results, release 1.3 candidate
+
+Figures come from run Q8 (commit a6b4a3f, a clean clone) unless a row says
+otherwise; release 1.2's figures are in `runs/release.rst` and the before
+and after table in `runs/power_recovery.rst`. Port slack comes from the
+project's port-path session on the sign-off's parasitics, setup at the slow
+corner and hold at the fast one, against each database's own budgets. The
+clock rows come from the project's clock report on the extracted base, and
+the rest from the sign-off command. MF1 is metal fix 1. `runs/index.rst`
+lists every run.
+
+| Target | Specification | Base | Revision B | MF1 on the base | MF1 on revision B |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | OPEN, 28 checks passed, power goal open | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks |
+| Power (workload, typical) | goal 65.6 mW or less on the base | 69.891 mW (72.904 in release 1.2) | 69.892 mW | 69.891 mW | 69.893 mW |
+| Switching, internal, leakage | | 17.752, 52.123, 0.016 mW | 17.754, 52.123, 0.016 mW | 17.753, 52.123, 0.016 mW | 17.755, 52.122, 0.016 mW |
+| Clock network | | 11.500 mW | 11.501 mW | 11.501 mW | 11.502 mW |
+| Sequential, combinational, macro | | 48.295, 9.150, 0.945 mW | 48.295, 9.150, 0.945 mW | 48.295, 9.150, 0.945 mW | 48.295, 9.150, 0.945 mW |
+| Workload energy | | 173,799 nJ (181,292 in release 1.2) | 173,802 nJ | 173,800 nJ | 173,804 nJ |
+| Rail current, workload average at 1.2 V | | 58.2 mA | 58.2 mA | 58.2 mA | 58.2 mA |
+| Setup, func, slow | +0.10 ns or more | +0.474 ns | +0.474 ns | +0.474 ns | +0.474 ns |
+| Setup, shift, slow | +0.10 ns or more | +4.472 ns | +4.472 ns | +4.412 ns | +4.412 ns |
+| Hold, every mode, fast | +0.05 ns or more | +0.097 ns | +0.097 ns | +0.097 ns | +0.097 ns |
+| Sample stream input delay | 10.0 ns, +0.10 ns or more | +12.642 ns, hold +0.122 ns | same | same | same |
+| AXI4-Lite input and output delay | 7.8 ns, +0.10 ns or more | +2.141 ns in, +7.242 ns out; hold +0.109, +0.106 ns | same | +2.080 ns in, +7.240 ns out; hold +0.108, +0.105 ns | same as MF1 on the base |
+| Prediction port input and output delay | 3.5 ns (base), 4.35 ns (revision B) | +1.452 ns in, +3.788 ns out; hold +0.185, +0.131 ns | +0.612 ns in, +2.814 ns out; hold +0.180, +0.143 ns | +1.444 ns in, +3.789 ns out | +0.602 ns in, +2.813 ns out |
+| Clock insertion | 3.0 ns or less | 1.983 ns latest arrival (core_clk, slow) | same tree | same tree | same tree |
+| Clock skew per domain | 0.6 ns or less | 0.281 ns core_clk, 0.164 ns smp_clk, 0.069 ns axi_clk (slow) | same | same | same |
+| core_clk and axi_clk mean insertion | within 0.15 ns | 0.033 ns (slow) | same | same | same |
+| Clock tree after the tree stage (P3) | flop spread 0.35 ns, skew 0.55 ns | core_clk 0.222 ns skew, 0.156 ns flop spread, typical slew 0.119 ns | same tree | same tree | same tree |
+| Static IR drop per rail | 3% or less (2% in the block) | 0.111% (1.336 mV) | same | same | same |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no wire above Metal5, TopMetal2 empty | same | same; Metal1 to Metal3, Via1 and Via2 changed against the base | same; the same layers changed against revision B |
+| Outline, fixed at RTL freeze | 1.6:1, die_area_um2 4,781,000 to 4,782,500 | die 2,756.16 x 1,735.02 um, 4,781,993 um2 | same | same | same |
+| Utilization | 56% on the routed design | 55.936%, routed-area script | 55.936% | 55.936% | 55.936% |
+| Placed cells | about 31,000 (plan) | 48,705 | 48,705 | 48,705 | 48,705 |
+| Cells by class | | 2,028 clock buffers and inverters, 187 clock gates, 159 hold delay cells, 777 ties, 1,936 `scan_en` buffers, 396 spares | same | same, 378 spares unused | same, 378 spares unused |
+| Throughput, 196,608 / (grid_cycles x lanes) | at least 0.99 | 0.99954 (65,566 cycles, 3 lanes) | same netlist | same | same |
+| DRC and LVS | no marker | 0 markers (862 rules, density not checked), LVS pass | same | same | same |
+| Coverage, lines and branches | 90% | 99.79%, 99.49% | same RTL | 99.79%, 99.49% (patched RTL) | same |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | same RTL | 26 of 30, 20 of 20 | same |
+| ECO: cells added or moved | 3% of 48,705 (1,461) | | 0 added, 66 moved (0.14%) | | |
+| ECO: clock tree, SRAMs, other pins | unchanged | | unchanged (2,028 buffers and inverters, 187 gates, 13 SRAMs) | | |
+| Metal fix: cells, pins, clock tree, base layers | unchanged against the parent | | | 0 added, 0 moved; Via3 to TopMetal2 unchanged | same |
+| Metal fix: spares used, nets rerouted | | | | 18, 48 | 18, 48 |
+| Metal fix: worst path through its new nets | no violation | | | +2.131 ns setup (slow), +0.291 ns hold (fast) | same |
+| Equivalence | proved | | with the base | with the patched RTL's synthesis | with the patched RTL's synthesis |
+
+The size came out above the plan: one lane synthesizes to about 8,700 cells,
+against 4,300 planned, because its correlation span is a 1,848-flop delay
+line and the kit has no full-adder cell. LANES was set to 3, the accepted
+value nearest 31,000 placed cells (`runs/first_synthesis.rst`).
+
+## Release 1.2 (delivered)
+
+Release 1.2 is the delivered release. Four databases are delivered:
 
 - the base, with the prediction port on the east edge at 3.5 ns budgets,
 - revision B, the same block with the prediction port on the north edge at
@@ -80,56 +149,15 @@ byte (run B11). What changed in release 1.2:
   shows the saturation and fails on the unpatched tracker and the tap cases
   of the route.
 
-## Targets and results
-
-Figures come from run Q5 (commit be311a7, a clean clone). Port slack comes
-from the project's port-path session on the sign-off's parasitics and
-library, at the slow corner, against each database's own budgets. The clock
-rows come from the project's clock report on the layout flow's parasitics,
-and the rest from the sign-off command unless the row says otherwise. MF1
-is metal fix 1. `runs/index.rst` lists every run.
-
-| Target | Specification | Base | Revision B | MF1 on the base | MF1 on revision B |
-|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks |
-| Setup, func, slow | no violation | +0.177 ns | +0.177 ns | +0.177 ns | +0.177 ns |
-| Setup, shift, slow | no violation | +4.677 ns | +4.677 ns | +4.205 ns | +4.205 ns |
-| Hold, every mode, fast | no violation | +0.096 ns | +0.096 ns | +0.096 ns | +0.096 ns |
-| Sample stream input delay | 10.0 ns | +12.775 ns | +12.775 ns | +12.775 ns | +12.775 ns |
-| AXI4-Lite input and output delay | 7.8 ns | +2.348 ns in, +7.181 ns out | same | +1.875 ns in, +7.176 ns out | +1.875 ns in, +7.176 ns out |
-| Prediction port input and output delay | 3.5 ns (base), 4.35 ns (revision B) | +1.288 ns in, +3.797 ns out | +0.348 ns in, +2.915 ns out | +1.262 ns in, +3.794 ns out | +0.322 ns in, +2.910 ns out |
-| Clock insertion | 3.0 ns or less | 1.705 ns latest arrival (core_clk, slow), clock report | same tree | same tree | same tree |
-| Clock skew per domain | 0.6 ns or less | 0.265 ns core_clk, 0.110 ns smp_clk, 0.085 ns axi_clk (slow), clock report | same | same | same |
-| core_clk and axi_clk mean insertion | within 0.15 ns | 0.052 ns (slow), clock report | same | same | same |
-| Static IR drop per rail | 3% or less (2% in the block) | 0.11% (1.29 mV) at 72.9 mW | same | same | same |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no wire above Metal5, TopMetal2 empty | same | same; Metal1 to Metal3, Via1 and Via2 changed against the base | same; the same layers changed against revision B |
-| Outline, fixed at RTL freeze | 1.6:1, die_area_um2 4,781,000 to 4,782,500 | die 2,756.16 x 1,735.02 um, 4,781,993 um2 | same | same | same |
-| Utilization | 56% on the routed design | 55.943%, routed-area script | 55.943% | 55.943% | 55.943% |
-| Placed cells, spares among them | about 31,000 (plan) | 49,154, 396 spares in 33 clusters | 49,154 | 49,154, 378 spares left | 49,154, 378 spares left |
-| Throughput, 196,608 / (grid_cycles x lanes) | at least 0.99 | 0.99954 (65,566 cycles, 3 lanes) | same netlist | same | same |
-| DRC and LVS | no marker | 0 markers (main and extra rules), LVS pass | same | same | same |
-| Coverage, lines and branches | 90% | 99.79%, 99.49% | same RTL | 99.79%, 99.49% (patched RTL) | same |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | same RTL | 26 of 30, 20 of 20 | same |
-| Scan chains | 8, one clock domain each | 6 x 1,430 core_clk, 816 axi_clk, 823 smp_clk | same chains | same chains | same chains |
-| ECO: cells added or moved | 3% of 49,154 (1,474) | | 0 added, 66 moved (0.13%) | | |
-| ECO: clock tree, SRAMs, other pins | unchanged | | unchanged (1,703 buffers, 19 gates, 13 SRAMs, 172 other pins) | | |
-| Metal fix: cells, pins, clock tree, base layers | unchanged against the parent | | | unchanged, and Via3 to TopMetal2 (frozen, 15 of 15) | unchanged, and Via3 to TopMetal2 (frozen, 15 of 15) |
-| Metal fix: spares used, nets rerouted | | | | 18, 48 (21 of them taps on kept wiring) | 18, 48 (21 taps) |
-| Metal fix: worst path through its new nets | no violation | | | +1.875 ns setup (slow), +0.373 ns hold (fast) | +1.875 ns setup, +0.373 ns hold |
-| Equivalence | proved | | with the base | with the patched RTL's synthesis | with the patched RTL's synthesis |
-| Power (workload) | | 72.90 mW | 72.91 mW | 72.91 mW | 72.91 mW |
-
-The size came out above the plan: one lane synthesizes to about 8,700 cells,
-against 4,300 planned, because its correlation span is a 1,848-flop delay
-line and the kit has no full-adder cell. LANES was set to 3, the accepted
-value nearest 31,000 placed cells (`runs/first_synthesis.rst`).
+Release 1.2's targets table is in `runs/release.rst`.
 
 ## Status
 
 Closed:
 
 - Specification, interface, integration notes and review table (`doc/`),
-  with the spare plan and metal fix 1 (review items M1 to M4).
+  with the spare plan and metal fix 1 (review items M1 to M4) and the power
+  recovery (P1 to P5).
 - Reference model and generated test cases (`model/`, `tests/cases/`).
 - RTL of every unit at full size, with 13 SRAM macros (`rtl/`), frozen at
   commit 6faad83; metal fix 1's changes are patches in `eco/`.
@@ -145,8 +173,21 @@ Closed:
   held parent wiring on Metal1 to Metal3, each with its own sign-off
   configuration, frozen against its parent with Via3 to TopMetal2 held, and
   proved equal to the patched RTL's synthesis.
-- Whole sign-off of all four databases in one `make signoff`: SIGNOFF PASS
-  for each, and all 38 project scripts passed (run Q5).
+- Whole sign-off of all four databases in one `make signoff`: release 1.2
+  gave SIGNOFF PASS for each (run Q5). Release 1.3's candidate gives SIGNOFF
+  PASS for revision B and both metal fixes, with every project script
+  passing and the lock check passing (run Q8).
+- Power recovery: a breakdown of the sign-off's power by unit and cell
+  class (`make power-breakdown`), inferred clock gates merged into the plain
+  synthesis (`scripts/merge_clock_gates.py`, with bad cases in CI), an
+  inverter-driven tree with a leaf below every gate, shared ties, chains by
+  gated bank and repair on the extracted routes: 72.90 to 69.89 mW, with
+  every margin of the plan kept on all four databases (run Q8).
+- Worst-path excerpts of the sign-off before (run B13, release 1.2) and
+  after (run Q8) for all databases (`runs/paths/`, `make path-excerpts`).
+- Release 1.2 stays buildable: two clean rebuilds of a9b3703 (runs B13 and
+  B14) gave the same four DEFs byte for byte, now recorded by hash; run B12
+  had compared them with Q5's.
 - Release bars of all four databases: SIGNOFF PASS with `--release` (run
   RL4, commit a9b3703, release 1.2). The earlier candidate 2d761ad passed
   them in run RL3, release 1.1 in run RL2 on a89aea9 and release 1.0 in run
@@ -156,18 +197,25 @@ Closed:
 
 Open:
 
+- The base's power goal of release 1.3: 69.89 mW against 65.6 mW
+  (`signoff/pending`); the base is SIGNOFF OPEN, and its release bars fail
+  on that goal alone (run RL5), so release 1.3 is not made.
+- The capture writer's 690 enabled bits get no clock gate from synthesis in
+  the full design (1.14 mW); ten trial syntheses did not find why (run S2).
 - Mutant survivors 1, 9, 11 and 26 have no test, because no port can see
   them (`runs/mutants.rst`); the patched RTL of metal fix 1 leaves the same
   four.
-- The placed size is 49,154 cells, 396 of them spares, against the plan's
+- The placed size is 48,705 cells, 396 of them spares, against the plan's
   "about 31,000"; no LANES value reaches it without cutting function.
 
 Not run or not judged by any run:
 
 - The density rules, because no metal or active fill is drawn.
+- The power between frames, with the lane gates shut: the sign-off measures
+  the workload only.
 - The drop of the chip grid above the block (the sign-off holds the supply
   pins ideal), and glitch power.
-- 353 of 34,166 compare points of the sign-off's rtl check rest on 20,000
+- 350 of 34,166 compare points of the sign-off's rtl check rest on 20,000
   random cycles rather than a proof (the lanes' squarer and adder registers).
 - The inside of the SRAM macros, which the kit gives as abstracts.
 - The shift mode was timed but not searched for crossings.
@@ -179,7 +227,8 @@ Not run or not judged by any run:
 - Metal fix 1 routes again, besides the touched nets, one held net in each
   database (`net36198`, on Metal2 and Metal3) that blocked a net routed
   whole; and the ID logic, routed on Metal2 and Metal3 around the held
-  wiring, costs the AXI input 0.47 ns against the parent (+1.875 ns left).
+  wiring, costs the AXI input 0.06 ns against the parent (+2.080 ns left,
+  run Q8).
 - The sign-off's frozen check holds unchanged every layer that `[frozen]`
   names in `layers`, so the two metal fix configurations name the layers
   that must stay (Via3 to TopMetal2) rather than the ones the fix changes;
@@ -192,10 +241,12 @@ The test command is `make check`; CI runs it through `.ci/run`. It runs the
 sign-off command's lock, design, bench, coverage and mutants checks, then
 synthesis and placement, both equivalence proofs, the early sign-off on the
 placed DEF, the floorplan check with its bad cases, the tracker
-saturation simulation on the patched and on the base tracker, and the tap
-cases of the metal fix route, and ends with
-a `N passed, N failed` line, 10 steps with the tap cases of the metal
-fix route. It took 381 s on a clean clone of be311a7, with an empty HOME.
+saturation simulation on the patched and on the base tracker, the tap
+cases of the metal fix route, and the good and bad cases of the power
+breakdown, the clock-gate merge and the worst-path excerpts, and ends with
+a `N passed, N failed` line of 13 steps. It passed 13 of 13 in 745 s on
+a clean clone of 5690fcd with an empty HOME, while a sign-off shared the
+machine.
 The revision B and metal fix checks need the routed base, so they run in
 `make signoff`.
 
@@ -209,7 +260,10 @@ The revision B and metal fix checks need the routed base, so they run in
 | `make check-taps` | the hold, splice and release steps of the metal fix route on a small layout of its own (`tests/cases/taps/`) |
 | `make handoff` | one folder per database with GDS, LEF, netlist, SDC, pin order, and per corner the sign-off's SPEF, a Liberty view written on it, and the sign-off's timing and IR reports |
 | `make exception-endpoints` | every endpoint behind the reset and crossing exceptions of both modes, by pin and register group |
-| `make pictures` | the layout pictures in `doc/`, drawn offscreen from the base and revision B |
+| `make pictures` | the layout pictures in `doc/`, drawn offscreen from the base and revision B, and `doc/gates.png` with the clock gates and spare clusters |
+| `make power-breakdown` | the sign-off's workload power by unit and cell class, from its `power/instances.tsv` and the final netlist |
+| `make path-excerpts` | the worst setup and hold path of each mode from a sign-off's timing reports |
+| `make merge-cases`, `make path-excerpts-cases`, `make power-breakdown-cases` | the good and bad cases of those scripts |
 | `make synth`, `place`, `cts`, `route`, `finish` | the base flow stage by stage |
 
 Results go to `build/`. Each stage is rebuilt when the content of its
@@ -231,11 +285,11 @@ inputs changes.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench, scan shift, reset-state and tracker saturation benches |
 | `model/` | bit-exact reference model and case generator |
-| `tests/cases/` | generated test inputs and the bad cases of the floorplan and revision B checks |
+| `tests/cases/` | generated test inputs and the good and bad cases of the project's scripts (floorplan, revision B, taps, power breakdown, merge, paths) |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | layout flow scripts and their make includes |
 | `eco/` | revision B (constraint patch, ECO scripts) and metal fix 1 (RTL and bench patches, fix and route scripts), with their make includes |
-| `scripts/` | project checks: floorplan, revision B, clock report and offset, port paths, exception endpoints, hand-off views, pictures, CI steps |
+| `scripts/` | project checks: floorplan, revision B, clock report and offset, port paths, exception endpoints, power breakdown, worst-path excerpts, the clock-gate merge, hand-off views, pictures, CI steps |
 | `signoff/` | sign-off configurations of the four databases and the specification's limits |
 | `doc/` | specification, interface, integration notes, design review, pin orders |
 | `runs/` | run table and records |
