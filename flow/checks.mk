@@ -113,7 +113,7 @@ POWER_CASES := tests/cases/power
 
 power-breakdown-cases:
 	@mkdir -p $(CHECKS_DIR)
-	@python3 scripts/power_breakdown.py $(POWER_CASES)/good.tsv $(POWER_CASES)/netlist.v \
+	@python3 scripts/power_breakdown.py $(POWER_CASES)/good.tsv $(POWER_CASES)/netlist.v --registers 1 \
 	  --report $(POWER_CASES)/report.json > $(CHECKS_DIR)/power_case.txt || { echo "FAIL the good case fails"; exit 1; }
 	@tr -s ' ' < $(CHECKS_DIR)/power_case.txt > $(CHECKS_DIR)/power_case_lines.txt; \
 	while IFS= read -r line; do \

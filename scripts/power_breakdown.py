@@ -227,12 +227,42 @@ def print_table(title, heading, groups, order):
     print()
 
 
+# A register's group is its name without bit and array indexes and without
+# the tag that synthesis appends, so that one row holds a register of every
+# lane: g_lane[0].u_lane.symbol_i[3][7]$_DFF_PP0_ is g_lane[].u_lane.symbol_i[][].
+def register_group(name):
+    return re.sub(r"\[\d+\]", "[]", name.split("$", 1)[0])
+
+
+def print_registers(registers, flops, rows):
+    order = sorted(registers, key=lambda group: (-registers[group][5], group))
+    shown = order[:rows]
+    rest = [0, 0.0, 0.0, 0.0, 0.0, 0.0]
+    for group in order[rows:]:
+        rest = [total + value for total, value in zip(rest, registers[group])]
+    width = max([len(group) for group in shown] + [28])
+    print(f"FLIP-FLOPS BY REGISTER ({CORNER}, workload activity; indexes dropped, so a row holds every lane)")
+    print(f"{'register':<{width}} {'cells':>7} {'internal_mw':>12} {'switching_mw':>12} {'total_mw':>10} "
+          f"{'share':>7}")
+    lines = [(group, registers[group]) for group in shown]
+    if order[rows:]:
+        lines.append((f"other registers ({len(order) - rows} rows)", rest))
+    lines.append(("total", flops))
+    for group, (count, area, internal, switching, leakage, total) in lines:
+        print(f"{group:<{width}} {count:>7} {internal * 1e3:>12.4f} {switching * 1e3:>12.4f} "
+              f"{total * 1e3:>10.4f} {100 * total / flops[5] if flops[5] else 0:>6.1f}%")
+    print()
+
+
 def main():
     parser = argparse.ArgumentParser(description="Power of the final netlist by unit and by cell class.")
     parser.add_argument("instances", help="the sign-off's power/instances.tsv")
     parser.add_argument("netlist", help="the final netlist of the same database")
     parser.add_argument("--report", help="the sign-off's report.json")
+    parser.add_argument("--registers", type=int, default=24, help="register rows shown before the rest (24)")
     args = parser.parse_args()
+    if args.registers < 1:
+        fail("--registers must be 1 or more")
 
     for path in [args.instances, args.netlist] + ([args.report] if args.report else []):
         if not os.path.isfile(path):
@@ -316,12 +346,16 @@ def main():
         return "other logic"
 
     by_unit = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0, 0.0])
+    by_register = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0, 0.0])
     by_class = {name: [0, 0.0, 0.0, 0.0, 0.0, 0.0] for name in CLASSES}
     top_generated = top_physical = 0
     for name, (cell, values) in rows.items():
         unit = name.split(".", 1)[0] if "." in name else "top"
         kind = class_of(name, cell)
-        for group in (by_unit[unit], by_class[kind]):
+        groups = (by_unit[unit], by_class[kind])
+        if kind == "flip-flops":
+            groups += (by_register[register_group(name)],)
+        for group in groups:
             group[0] += 1
             group[1] += cells[cell]["area"]
             for column, value in enumerate(values, 2):
@@ -343,6 +377,13 @@ def main():
             fail("a row is missing from the units or classes")
         if abs(math.fsum(group[5] for group in groups.values()) - table_total) > tolerance:
             fail("the unit or class totals differ from the sum of total_w")
+    # The register rows are the flip-flop class split by name, so they must
+    # add up to it before the class figures are scaled to mW.
+    flops = by_class["flip-flops"]
+    register_total = [sum(group[column] for group in by_register.values()) for column in range(6)]
+    if register_total[0] != flops[0] or abs(register_total[5] - flops[5]) > 1e-9 * abs(flops[5]) + 1e-15:
+        fail("the register rows do not add up to the flip-flop class")
+    flops_in_w = list(flops)
     for groups in (by_unit, by_class):
         groups["total"] = [sum(group[column] for group in groups.values()) for column in range(6)]
         for group in groups.values():
@@ -355,6 +396,7 @@ def main():
           f"whose unit is not in their name.")
     print()
     print_table(f"POWER BY CELL CLASS ({CORNER}, workload activity)", "class", by_class, list(CLASSES))
+    print_registers(by_register, flops_in_w, args.registers)
 
     # SIGN-OFF FIGURES
     if args.report:
