@@ -246,14 +246,57 @@ could not close the goal (4.3 mW missing), so none was made.
 What limits the goal
 --------------------
 
-After gating, the enabled banks outside the tracker and register block draw
-about 0.6 mW. The lanes draw about 50 mW with their clock leaves (delay lines
-33 mW, pipeline about 8 mW, their leaves about 6 mW and the lane gates' upper
-tree), are clocked in 92% of the workload's cycles and are held as they are. The
-4.3 mW still missing is more than the rest of the block can give back without
-them. The best figure, 69.89 mW (-4.1%), stands
-in ``signoff/pending`` against the goal of 65.6 mW. The power between frames,
-with the lane gates shut, is not measured by the sign-off and is not judged
+``runs/power_breakdown_q8.txt`` is the breakdown of Q8's base, written by
+``make power-breakdown`` at commit 4650c77 (which adds the table of
+flip-flops by register) from Q8's ``power/instances.tsv`` and final netlist;
+its unit and class tables are byte for byte those of
+``runs/power_breakdown_q7.txt``. Its figures, in mW of the 69.891 mW total:
+
+=====================================================  ========  ===========
+part of the base (run Q8)                              power     cells
+=====================================================  ========  ===========
+lane delay lines, ``symbol_i`` and ``symbol_q``        34.842    5,544 flops
+rest of the three lanes (pipeline, hypothesis, gates)   8.989    1,432
+clock buffers and inverters (all domains)              11.107    2,028
+other logic, named ``_N_`` by synthesis                 8.230    27,687
+flip-flops outside the lanes                            4.483    3,246
+SRAM macros, repair buffers, clock gates, the rest      2.240    8,762
+=====================================================  ========  ===========
+
+The delay lines alone draw half of the block's power (72.1% of the
+flip-flop power): 6.3 uW a flip-flop, of which the clock pin takes about
+2.2 uW (21.2 fJ a cycle in the typical Liberty, in 92% of the cycles) and
+the data the rest, since a new word enters every cycle of a pass. They are
+held as they are, and so is the rest of the lanes, whose registers have no
+enable and load in every cycle of a pass. The leaves' charge of the delay
+lines' own clock pins, about 2.5 mW (2.94 fF a pin at 1.2 V and 115 MHz in
+92% of the cycles; an estimate from the Liberty, not a sign-off figure), is
+fixed by them as well.
+
+The goal needs 4.291 mW less. Outside the lanes' own cells the block draws
+26.06 mW, so the goal asks 16.5% of it, or about 18% of what remains beside
+the delay lines' clock pins. The attempts show what that part gives:
+
+* flip-flops outside the lanes, 4.48 mW, about the 4.29 mW missing, so the
+  goal would need nearly all of them never clocked. Among them the capture
+  writer's 690 enabled bits (1.14 mW) get no gate (run S2),
+  ``u_regs.u_overrun_sync`` (0.31 mW) is a synchronizer, and
+  ``u_tracker.pred_data`` and ``skid_data`` (0.28 mW each) are the
+  prediction output stage and metal fix 1's skid stage, which the plan's
+  review keeps on ungated clocks,
+* the clock tree: inverters at the sink clusters (W3) gave 0.49 mW, which
+  Q8 holds; an all-inverter tree (W4) and smaller clusters (W7) were stopped
+  for skew and overflow, and a slower slew aim (W9) gave 0.03 mW,
+* other logic and repair buffers: downsizing on the routed wires (W6) gave
+  nothing.
+
+So the missing 4.3 mW could come only from the delay lines and the rest of
+the lanes, which the plan holds as they are, and the goal is out of reach of
+the fixes that it allows. The best
+figure, 69.89 mW (-4.1%), stands in ``signoff/pending`` against the goal of
+65.6 mW. Since the release bars allow nothing open, ``make release`` fails
+on the base and release 1.3 cannot be made. The power between frames, with
+the lane gates shut, is not measured by the sign-off and is not judged
 here.
 
 Release 1.2 rebuilt: runs B12, B13 and B14

@@ -34,10 +34,12 @@ those of b24ede3) rebuilt the four databases and gave SIGNOFF PASS for
 SIGNOFF OPEN for `hematite_acq`. The one open item of the base is its power
 goal: 69.89 mW against 65.6 mW (72.90 mW in release 1.2, -4.1%), listed in
 `signoff/pending` after three attempts. Every project script of `make
-signoff` passed, and the lock check passed. The lanes' delay lines and
-pipelines, clocked in 92% of the workload's cycles and kept as they are,
-draw about 50 mW with their clock leaves, which leaves too little elsewhere
-to reach the goal (`runs/power_recovery.rst`).
+signoff` passed, and the lock check passed. The lanes' delay lines alone
+draw 34.84 mW in their 5,544 flip-flops, and the rest of the lanes 8.99 mW
+(run Q8, `runs/power_breakdown_q8.txt`). Both load in every cycle of a pass
+and are kept as they are, so the 4.29 mW still missing would be 16.5% of
+all the rest of the block, which the attempts could not give
+(`runs/power_recovery.rst`).
 
 Run RL5 (`make release` on 0e02078 with Q8's databases) gives SIGNOFF PASS
 with `--release` for revision B and both metal fixes, and SIGNOFF FAIL for
@@ -199,7 +201,9 @@ Open:
 
 - The base's power goal of release 1.3: 69.89 mW against 65.6 mW
   (`signoff/pending`); the base is SIGNOFF OPEN, and its release bars fail
-  on that goal alone (run RL5), so release 1.3 is not made.
+  on that goal alone (run RL5), so release 1.3 is not made. The goal is out
+  of reach while the lanes are held as they are: the delay lines draw half
+  of the block's power (run Q8's breakdown by register).
 - The capture writer's 690 enabled bits get no clock gate from synthesis in
   the full design (1.14 mW); ten trial syntheses did not find why (run S2).
 - Mutant survivors 1, 9, 11 and 26 have no test, because no port can see
@@ -261,7 +265,7 @@ The revision B and metal fix checks need the routed base, so they run in
 | `make handoff` | one folder per database with GDS, LEF, netlist, SDC, pin order, and per corner the sign-off's SPEF, a Liberty view written on it, and the sign-off's timing and IR reports |
 | `make exception-endpoints` | every endpoint behind the reset and crossing exceptions of both modes, by pin and register group |
 | `make pictures` | the layout pictures in `doc/`, drawn offscreen from the base and revision B, and `doc/gates.png` with the clock gates and spare clusters |
-| `make power-breakdown` | the sign-off's workload power by unit and cell class, from its `power/instances.tsv` and the final netlist |
+| `make power-breakdown` | the sign-off's workload power by unit, by cell class and, for the flip-flops, by register, from its `power/instances.tsv` and the final netlist |
 | `make path-excerpts` | the worst setup and hold path of each mode from a sign-off's timing reports |
 | `make merge-cases`, `make path-excerpts-cases`, `make power-breakdown-cases` | the good and bad cases of those scripts |
 | `make synth`, `place`, `cts`, `route`, `finish` | the base flow stage by stage |
