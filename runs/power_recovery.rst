@@ -155,6 +155,12 @@ Attempts
      - 69.891
      - 
      - electrical, slack and power pass; the base of release 1.3 (bbf3fc7)
+   * - W12
+     - flip-flops
+     - the writer's 676 bits gated, from a gated build whose ``smp_clk`` synchronizer has ``test_mode`` tied low (run S3, below)
+     - stopped at global route
+     - 
+     - 296 gates for 1,605 bits; 114 gcell edges over capacity at the east mouth of the buffer bank's upper channel
 
 W1 to W9 were work trees on bb50025 with the change named, W10 the work tree
 of 1aa3399 and W11 commit bbf3fc7.
@@ -237,11 +243,85 @@ script) looked for the cause; each changed one thing against the gated run of
      - S2c, with gates that the writer's asynchronous reset shuts
      - no gate, same report
 
-So neither the constraints, the reset synchronizer, the register policy nor a
-weight on power decides it, and the cause lies in how the synthesis reads the
-writer inside the full design, which its messages do not tell. An RTL clock
-gate in the writer would need a change of the frozen RTL, and at 1.14 mW it
-could not close the goal (4.3 mW missing), so none was made.
+So neither the constraints, the synchronizer's assertion style, the register
+policy nor a weight on power decides it. S2g kept the synchronizer's
+test-mode bypass, which run S3 found to be the cause.
+
+Run S3 (work tree of a9584ec, scratch copies of the synthesis script with the
+top, the constraints and the gated names replaced) narrowed it down. Each
+trial is the gated synthesis with gating asked for the writer's registers;
+``tests/cases/writer_gating/wtop.sv`` is the wrapper that S3c to S3g build,
+and its defines choose the reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Design
+     - Result
+   * - S3a
+     - the whole top with every unit but the writer and the reset
+       synchronizers as black boxes; with the project's constraints, with
+       three clocks in asynchronous groups, and with ``smp_clk`` alone, for
+       the names ``u_writer.*``, ``u_writer`` and all registers (six builds)
+     - no gate in any
+   * - S3b
+     - the writer as the top, ``smp_clk`` and the stream input delay only
+     - 128 gates for 676 bits
+   * - S3c
+     - the wrapper, the writer's clear straight from the reset port
+     - 128 gates for 676 bits
+   * - S3d
+     - the wrapper with the project's ``smp_clk`` reset synchronizer
+       (asynchronous assertion, test-mode bypass ``rst_n = test_mode ?
+       rst_pin_n : sync``), ``test_mode`` held at 0 by case analysis; also
+       with synchronous assertion, and each with the reset port timed to
+       ``smp_clk`` (four builds)
+     - no gate in any
+   * - S3e
+     - the wrapper with a copy of the synchronizer whose bypass is left out
+     - 128 gates for 676 bits
+   * - S3f
+     - the wrapper with that copy and its bypass
+     - no gate
+   * - S3g
+     - the whole design's gated build on a copy of the top whose ``smp_clk``
+       synchronizer has ``test_mode`` tied low, with the gated names of
+       ``tools/synth.tcl``
+     - 296 gates for 1,605 bits: the 168 gates and 929 bits of before, and
+       128 gates for the writer's 676 bits
+
+So the synthesis takes no enable in the writer while the test-mode bypass
+multiplexer stands before the registers' clear, although the case analysis
+holds ``test_mode`` at 0. Why the core-domain registers behind the same kind
+of multiplexer still get their gates was not found. Attempt W12 below uses
+this.
+
+Attempt W12: the writer's gates
+-------------------------------
+
+Line aimed at: flip-flops, the capture writer's 690 enabled bits (1.14 mW).
+Change (work tree of a9584ec): the gated build reads a copy of the top with
+``test_mode`` tied low at the ``smp_clk`` synchronizer, as in S3g, and the
+merge pairs a register of the gated netlist with the plain one of the same
+RTL name, since the tie changes the tag that synthesis appends to the
+writer's registers (``$_DFF_PN0_`` against ``$_DFF_PP0_``). The plain
+netlist, and with it metal fix 1's cones, stays as it was; the tie could
+reach the merged netlist only through an enable that reads the writer's
+reset, which the equivalence proofs, with ``test_mode`` free, would show.
+
+The merge gave 296 gates, 563 cells of enable logic and 1,605 flip-flops
+moved to gates. The run was stopped at global route: 114 gcell edges stayed
+over capacity (146 edges and 188 tracks in the last round; Q8's base ended
+with none), all horizontal, at the east mouth of the buffer bank's upper
+channel (x 1,400 to 1,500 um, y 750 to 920 um), on the bank's sample nets and
+the metric unit's nets. The new cells lie in the writer's region in the
+north-west, and the region around the mouth holds fewer cells than in Q8
+(238 against 307 cell origins, after the tree), so the overflow comes from
+nets that the new placement routes through the mouth. Q8's global route
+started from 13,407 tracks of overflow (W12: 14,429) and cleared them in its
+rounds, so the block routes close to its limit, and a fix would be floorplan
+work on the channel for 1.14 mW, which cannot close the goal. W12 is not taken, and the flow keeps Q8's synthesis.
 
 What limits the goal
 --------------------
@@ -279,7 +359,9 @@ the delay lines' clock pins. The attempts show what that part gives:
 
 * flip-flops outside the lanes, 4.48 mW, about the 4.29 mW missing, so the
   goal would need nearly all of them never clocked. Among them the capture
-  writer's 690 enabled bits (1.14 mW) get no gate (run S2),
+  writer's 690 enabled bits (1.14 mW) get no gate while the ``smp_clk``
+  reset synchronizer's test-mode bypass stands before their clear (run S3),
+  and W12, which gates them, was stopped at global route,
   ``u_regs.u_overrun_sync`` (0.31 mW) is a synchronizer, and
   ``u_tracker.pred_data`` and ``skid_data`` (0.28 mW each) are the
   prediction output stage and metal fix 1's skid stage, which the plan's

@@ -204,8 +204,14 @@ Open:
   on that goal alone (run RL5), so release 1.3 is not made. The goal is out
   of reach while the lanes are held as they are: the delay lines draw half
   of the block's power (run Q8's breakdown by register).
-- The capture writer's 690 enabled bits get no clock gate from synthesis in
-  the full design (1.14 mW); ten trial syntheses did not find why (run S2).
+- The capture writer's 690 enabled bits (1.14 mW) get no clock gate from
+  synthesis while the test-mode bypass multiplexer of the `smp_clk` reset
+  synchronizer stands before their clear (run S3). Attempt W12 took the
+  writer's gates from a gated build with `test_mode` tied low there (296
+  gates for 1,605 bits) and was stopped at global route: 114 gcell edges
+  stayed over capacity at the east mouth of the buffer bank's upper
+  channel. Why the core domain's registers keep their gates behind the same
+  kind of multiplexer was not found.
 - Mutant survivors 1, 9, 11 and 26 have no test, because no port can see
   them (`runs/mutants.rst`); the patched RTL of metal fix 1 leaves the same
   four.
@@ -289,7 +295,7 @@ inputs changes.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench, scan shift, reset-state and tracker saturation benches |
 | `model/` | bit-exact reference model and case generator |
-| `tests/cases/` | generated test inputs and the good and bad cases of the project's scripts (floorplan, revision B, taps, power breakdown, merge, paths) |
+| `tests/cases/` | generated test inputs and the good and bad cases of the project's scripts (floorplan, revision B, taps, power breakdown, merge, paths) and the wrapper of the writer gating trials |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | layout flow scripts and their make includes |
 | `eco/` | revision B (constraint patch, ECO scripts) and metal fix 1 (RTL and bench patches, fix and route scripts), with their make includes |
