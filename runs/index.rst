@@ -482,6 +482,28 @@ ideal clocks before the tree. Area is the standard-cell area without fill.
      - 
      - 
      - power_recovery
+   * - S3 writer gating trials
+     - work tree of a9584ec, wrapper in tests/cases/writer_gating
+     - 3
+     - 15 gated syntheses: the writer's 676 bits gated without the smp_clk reset synchronizer's test-mode bypass, none with it; 296 gates for 1,605 bits with test_mode tied low in a copy of the top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power_recovery
+   * - W12 the writer's gates
+     - work tree of a9584ec
+     - 3
+     - stopped at global route: 296 gates, 114 gcell edges over capacity at the buffer bank's upper channel mouth
+     - 
+     - 
+     - 
+     - 114 edges
+     - 
+     - 
+     - power_recovery
    * - B12 rebuild of release 1.2
      - a9b3703 (clean clone)
      - 3
