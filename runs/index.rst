@@ -570,3 +570,14 @@ ideal clocks before the tree. Area is the standard-cell area without fill.
      - 0, all four
      - 48,705 cells, 55.936%
      - release
+   * - Q9 four databases, release 1.3 candidate
+     - 4650c77 (clean clone, design of b24ede3)
+     - 3
+     - GDS of all four, whole sign-off: base SIGNOFF OPEN (power goal), three SIGNOFF PASS, 49 of 50 steps (the FAIL is the base's OPEN verdict); lock passed; DEFs and figures equal to Q8's
+     - +0.474 (sign-off), all four
+     - 0
+     - +0.097 (fast), all four
+     - 0
+     - 0, all four
+     - 48,705 cells, 55.936%, 33 clusters; 69.891 mW
+     - power_recovery

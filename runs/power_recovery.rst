@@ -617,3 +617,36 @@ typical clock pin slew 0.119 ns, insertion 1.785 ns at slow; P4, the
 sign-off's clocks check passed on all four (port skew 0.142 ns) and the
 port registers' offsets stand in the clock report's last column; P5,
 routed utilization 55.936% on all four with 159 hold delay cells.
+
+Run Q9: whole sign-off of 4650c77
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 4650c77 (the
+design of b24ede3, with the breakdown's table by register), beside the
+project's folder so that the lock check runs, from 23:06 for 2 h 59 min
+(build 519 s, revision B 84 s, metal fix 1 209 s, sign-off waves 9,407 s,
+while runs S3 and W12 shared the machine). Verdicts, as in Q8:
+
+* ``hematite_acq``: SIGNOFF OPEN, 28 passed, open: goals (``power_mw``
+  69.891 mW against 65.6); the lock check passed.
+* ``hematite_acq_eco``, ``hematite_acq_mf1``, ``hematite_acq_eco_mf1``:
+  SIGNOFF PASS, 30 passed each.
+* 49 of the 50 lines of the verdict list are PASS; the one FAIL is the
+  base's OPEN verdict.
+
+The four DEFs equal Q8's byte for byte:
+
+======================  ==================================================================
+database                ``final.def`` sha256 (Q8 and Q9)
+======================  ==================================================================
+base                    140d0823b755ee374e75b362e392c72fc1069efceb71503f02484de6b303e8c5
+revision B              2f362439f3560d919e97501a6e68a830961b2aca75fb6e6e55888825473d636c
+metal fix 1, base       b3d216a1a6724f68375cd74339af8813e2161a8bd3bef28e9a0158940a611b27
+metal fix 1, rev. B     3fb308fc07baaffe519ae8ecf30d65d9ac278a9507414cf52eacae8141535f4a
+======================  ==================================================================
+
+The ``figures:`` line of each of the four sign-off logs equals Q8's, the
+``--record`` run left ``runs/signoff.csv`` unchanged, and the base's
+breakdown, now with its table by register, is byte for byte
+``runs/power_breakdown_q8.txt``. Every figure of the before and after table
+above therefore stands for Q9 as well.

@@ -41,6 +41,10 @@ and are kept as they are, so the 4.29 mW still missing would be 16.5% of
 all the rest of the block, which the attempts could not give
 (`runs/power_recovery.rst`).
 
+Run Q9, the same `make signoff` on a clean clone of 4650c77 (which adds the
+breakdown's table by register), gave the same verdicts, and four DEFs and
+sign-off figures byte for byte equal to Q8's (`runs/power_recovery.rst`).
+
 Run RL5 (`make release` on 0e02078 with Q8's databases) gives SIGNOFF PASS
 with `--release` for revision B and both metal fixes, and SIGNOFF FAIL for
 the base, whose one failed check is that goal (`runs/release.rst`). Release
