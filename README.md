@@ -258,9 +258,9 @@ placed DEF, the floorplan check with its bad cases, the tracker
 saturation simulation on the patched and on the base tracker, the tap
 cases of the metal fix route, and the good and bad cases of the power
 breakdown, the clock-gate merge and the worst-path excerpts, and ends with
-a `N passed, N failed` line of 13 steps. It passed 13 of 13 in 686 s on
-a clean clone of 30b00e8 with an empty HOME (and in 745 s on 5690fcd while
-a sign-off shared the machine); later commits change only the README.
+a `N passed, N failed` line of 13 steps. It passed 13 of 13 in 516 s on
+a clean clone of d8fa3bf with an empty HOME (and in 637 s on 4650c77 while
+run Q9 shared the machine); later commits change only the README.
 The revision B and metal fix checks need the routed base, so they run in
 `make signoff`.
 
