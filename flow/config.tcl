@@ -121,6 +121,7 @@ set scan_chains {
   6 axi_clk
   7 smp_clk
 }
+set segment_pattern {\.u_lane\.bank\[[0-3]\]\[([1-9]|1[0-8])\]\[[0-9]+\]}
 set scan_pairs {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2

@@ -2,6 +2,12 @@
 # stitched once the flops have places. Both work on the database directly,
 # since the placer and router carry no scan commands.
 
+# Inner entries of the lanes' delay-line banks, by register name.
+proc is_segment_flop {name} {
+  global segment_pattern
+  return [regexp $segment_pattern [string map {\\ {}} $name]]
+}
+
 proc swap_scan_flops {} {
   global scan_pairs
   set db [ord::get_db]
@@ -11,12 +17,20 @@ proc swap_scan_flops {} {
     error "SCAN no scan_en net"
   }
   set swapped 0
+  set segment_flops 0
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![dict exists $scan_pairs $master_name]} {
       continue
     }
     set name [$inst getName]
+
+    # Entries 1 to 18 of a delay-line bank stay plain. They shift from their
+    # neighbour in both modes, so each bank bit is a segment of its chain.
+    if {[is_segment_flop $name]} {
+      incr segment_flops
+      continue
+    }
     set connections {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -33,6 +47,7 @@ proc swap_scan_flops {} {
     incr swapped
   }
   puts "SCAN swapped $swapped flops"
+  puts "SCAN kept $segment_flops plain flops in delay-line segments"
 
   # Synthesis ties the test enable of the gates it infers. Every gate opens
   # while the chains shift.

@@ -4,6 +4,7 @@ module acq_lane
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,                          // opens the bank gates
 
   input  logic        bc_valid,
   input  logic [8:0]  bc_index,
@@ -239,24 +240,108 @@ module acq_lane
   end
 
   // CORRELATION DELAY LINE
-  // Entry 0 is the stage 7 register holding T of the newest sample. The line
-  // shifts on every clock, so a pass must arrive without gaps.
-  logic [11:0] symbol_i [0:DELAY_DEPTH];
-  logic [11:0] symbol_q [0:DELAY_DEPTH];
+  // Stage 8 reads the samples of ages 0, 4, ..., 76 only, which all have the
+  // phase (sample count modulo 4) of the newest sample. The line is therefore
+  // held as the newest register and four phase banks. Bank b holds the
+  // phase-b samples of ages 4 to 76, entry j the sample of age 4 (j + 1) in
+  // the cycle in which the newest register holds a phase-b sample, and shifts
+  // by one entry on the edge after a phase-b sample reached the newest
+  // register. The other three banks stand still behind their clock gates.
+  // The banks replace release 1.2's single line, which shifted all 77 entries
+  // on every clock, at the same flip-flop count (power breakdown by register
+  // of run Q8: the line drew 34.84 mW of the block's 69.89 mW).
+  //
+  // The phase counts the lane clock edges from the lane reset, below the lane
+  // gate, so the banks follow the old line also while that gate is closed.
+  // The bank enables and the tap selects are registered: each loads the
+  // decode of the phase's next value, so that it is high in the cycle in
+  // which the newest register holds a sample of its phase. The selects are
+  // copied per group of bits, so that each drives a short tree.
+  localparam int PHASES = 4;
+  localparam int BANK_DEPTH = DELAY_DEPTH / PHASES;     // 19 entries per bank
+  localparam int WORD = 24;                             // {T_i, T_q}
+  localparam int SELECT_COPIES = 4;
+  localparam int COPY_WIDTH = WORD / SELECT_COPIES;
+
+  logic [WORD-1:0]          newest;                     // age 0, the stage 7 register
+  logic [WORD-1:0]          bank [PHASES][BANK_DEPTH];
+  logic [1:0]               bank_phase;                 // of the newest sample
+  logic [1:0]               bank_phase_next;
+  logic [PHASES-1:0]        bank_phase_next_decode;
+  logic [PHASES-1:0]        bank_enable;
+  logic [PHASES-1:0]        tap_select [SELECT_COPIES];
+
+  assign bank_phase_next = bank_phase + 2'd1;
+  assign bank_phase_next_decode = PHASES'(1) << bank_phase_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int age = 0; age <= DELAY_DEPTH; age++) begin
-        symbol_i[age] <= '0;
-        symbol_q[age] <= '0;
+      newest <= '0;
+      bank_phase <= '0;
+      bank_enable <= PHASES'(1);
+      for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+        tap_select[copy] <= PHASES'(1);
       end
     end else begin
-      symbol_i[0] <= symbol_sum_i[14:3];
-      symbol_q[0] <= symbol_sum_q[14:3];
-      for (int age = 1; age <= DELAY_DEPTH; age++) begin
-        symbol_i[age] <= symbol_i[age - 1];
-        symbol_q[age] <= symbol_q[age - 1];
+      newest <= {symbol_sum_i[14:3], symbol_sum_q[14:3]};
+      bank_phase <= bank_phase_next;
+      bank_enable <= bank_phase_next_decode;
+      for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+        tap_select[copy] <= bank_phase_next_decode;
       end
+    end
+  end
+
+  // Each bank's gate opens on scan_en, so in shift mode every bank shifts on
+  // every clock and each bit of a bank is a segment of its scan chain.
+  for (genvar b = 0; b < PHASES; b++) begin : g_bank
+    logic bank_clk;
+
+    acq_clock_gate u_bank_gate (
+      .clk       (clk),
+      .enable    (bank_enable[b]),
+      .scan_en   (scan_en),
+      .gated_clk (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int entry = 0; entry < BANK_DEPTH; entry++) begin
+          bank[b][entry] <= '0;
+        end
+      end else begin
+        bank[b][0] <= newest;
+        for (int entry = 1; entry < BANK_DEPTH; entry++) begin
+          bank[b][entry] <= bank[b][entry - 1];
+        end
+      end
+    end
+  end
+
+  // TAP SELECT
+  // Tap k is the sample of age 4k: the newest register for k = 0, else entry
+  // k - 1 of the bank that the selects name.
+  logic [11:0] tap_i [SPAN_TAPS];
+  logic [11:0] tap_q [SPAN_TAPS];
+  logic [WORD-1:0] selected [1:SPAN_TAPS-1];
+
+  always_comb begin
+    for (int k = 1; k < SPAN_TAPS; k++) begin
+      selected[k] = '0;
+      for (int position = 0; position < WORD; position++) begin
+        for (int b = 0; b < PHASES; b++) begin
+          selected[k][position] |= bank[b][k - 1][position] & tap_select[position / COPY_WIDTH][b];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    tap_i[0] = newest[23:12];
+    tap_q[0] = newest[11:0];
+    for (int k = 1; k < SPAN_TAPS; k++) begin
+      tap_i[k] = selected[k][23:12];
+      tap_q[k] = selected[k][11:0];
     end
   end
 
@@ -282,8 +367,8 @@ module acq_lane
     preamble_sum_i = '0;
     preamble_sum_q = '0;
     for (int symbol = 0; symbol < PREAMBLE_TAPS; symbol++) begin
-      preamble_sum_i += 15'(offset_code(symbol_i[DELAY_DEPTH - 4 * symbol]));
-      preamble_sum_q += 15'(offset_code(symbol_q[DELAY_DEPTH - 4 * symbol]));
+      preamble_sum_i += 15'(offset_code(tap_i[SPAN_TAPS - 1 - symbol]));
+      preamble_sum_q += 15'(offset_code(tap_q[SPAN_TAPS - 1 - symbol]));
     end
   end
 
@@ -292,11 +377,11 @@ module acq_lane
     word_sum_q = CORRELATION_BIAS;
     for (int symbol = PREAMBLE_TAPS; symbol < SPAN_TAPS; symbol++) begin
       if (UNIQUE_WORD[SPAN_TAPS - 1 - symbol]) begin
-        word_sum_i += 17'(offset_code(symbol_i[DELAY_DEPTH - 4 * symbol]));
-        word_sum_q += 17'(offset_code(symbol_q[DELAY_DEPTH - 4 * symbol]));
+        word_sum_i += 17'(offset_code(tap_i[SPAN_TAPS - 1 - symbol]));
+        word_sum_q += 17'(offset_code(tap_q[SPAN_TAPS - 1 - symbol]));
       end else begin
-        word_sum_i += 17'(12'(~offset_code(symbol_i[DELAY_DEPTH - 4 * symbol])));
-        word_sum_q += 17'(12'(~offset_code(symbol_q[DELAY_DEPTH - 4 * symbol])));
+        word_sum_i += 17'(12'(~offset_code(tap_i[SPAN_TAPS - 1 - symbol])));
+        word_sum_q += 17'(12'(~offset_code(tap_q[SPAN_TAPS - 1 - symbol])));
       end
     end
   end

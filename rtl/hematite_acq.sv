@@ -285,6 +285,7 @@ module hematite_acq
     acq_lane u_lane (
       .clk         (lane_clk),
       .rst_n       (core_rst_n_s),
+      .scan_en     (scan_en),
       .bc_valid    (bc_valid),
       .bc_index    (bc_index),
       .bc_i        (bc_i),
