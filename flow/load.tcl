@@ -47,3 +47,28 @@ proc hold_prediction_port_nets {} {
     }
   }
 }
+
+# The SRAM inputs keep a larger hold margin than register hops. Repair takes
+# one margin for all paths, so the difference is added to the hold
+# uncertainty at the macro clock pins while it runs.
+proc sram_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match RM_IHPSG13_* [get_property [get_property $pin instance] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "no SRAM clock pin found"
+  }
+  return $pins
+}
+
+proc set_sram_hold_margin {extra} {
+  global hold_uncertainty
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] [sram_clock_pins]
+}
+
+proc unset_sram_hold_margin {} {
+  unset_clock_uncertainty -hold [sram_clock_pins]
+}

@@ -40,12 +40,15 @@ report_checks -path_delay min_max -format slack_only -digits 3 >> $build_dir/rep
 # against its global route in a rebuild with the spare cells.
 set cap_margin 20
 set setup_margin 0.15
-set hold_margin 0.1
+set hold_margin 0.06
+set sram_hold_margin 0.1
 global_route -start_incremental
 repair_design -cap_margin $cap_margin
 prediction_budgets $revision_b_budget
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+set_sram_hold_margin [expr {$sram_hold_margin - $hold_margin}]
 repair_timing -hold -hold_margin $hold_margin
+unset_sram_hold_margin
 detailed_placement
 set congestion_report $build_dir/reports/route_congestion_repaired.rpt
 file delete $congestion_report
@@ -80,14 +83,15 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
 # its global route (an xor2 over 900 um of wire lost 0.36 ns in a rebuild
 # with the spare cells). Paths and loads are timed again on the extracted
 # wires, with the capacitance of each corner scaled as the sign-off scales it. Hold
-# is repaired only where it misses, because a margin here added 243 hold
-# buffers and took the utilization past 56%. The changed cells are placed
+# is repaired up to the 0.05 ns that the sign-off asks of every path, and no
+# further, because a larger margin here once added 243 hold buffers and took
+# the utilization past 56%. The changed cells are placed
 # legally, and only the nets on changed or moved cells lose their wires and
 # are routed again, with antenna repair at the first pass's margin: without
 # it one rerouted net into an SRAM address pin broke the sign-off's ratio.
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set routed_setup_margin 0.05          ;# the sign-off read 0.02 ns less than this session on one path
-set routed_hold_margin 0.0
+set routed_hold_margin 0.05
 set routed_cap_margin 5               ;# a flop in the buffer bank drove 301.7 fF of extracted wire, at most 300
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/route.spef

@@ -260,7 +260,7 @@ module acq_lane
   localparam int PHASES = 4;
   localparam int BANK_DEPTH = DELAY_DEPTH / PHASES;     // 19 entries per bank
   localparam int WORD = 24;                             // {T_i, T_q}
-  localparam int SELECT_COPIES = 4;
+  localparam int SELECT_COPIES = 8;
   localparam int COPY_WIDTH = WORD / SELECT_COPIES;
 
   logic [WORD-1:0]          newest;                     // age 0, the stage 7 register
