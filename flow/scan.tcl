@@ -143,9 +143,75 @@ proc stitch_scan_chains {} {
   set block [ord::get_db_block]
   set scan_masters [dict values $scan_pairs]
 
+  # DELAY-LINE SEGMENTS
+  # A plain segment flop follows the flop that drives its D, and a segment
+  # starts at the scan flop in front of its first plain flop. The segment
+  # is one chain element, from its head's SCD to its tail's Q.
+  set follower {}
+  set heads {}
+  set plain_count 0
+  foreach inst [$block getInsts] {
+    if {![is_segment_flop [$inst getName]]} {
+      continue
+    }
+    incr plain_count
+    set source NULL
+    set data [[$inst findITerm D] getNet]
+    if {$data ne "NULL"} {
+      foreach candidate [$data getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set source [$candidate getInst]
+        }
+      }
+    }
+    if {$source eq "NULL"} {
+      error "SCAN segment flop [$inst getName] takes its D from no cell"
+    }
+    if {[dict exists $follower $source]} {
+      error "SCAN [$source getName] drives the D of two segment flops"
+    }
+    dict set follower $source $inst
+    if {[[$source getMaster] getName] in $scan_masters} {
+      lappend heads $source
+    } elseif {![is_segment_flop [$source getName]]} {
+      error "SCAN segment flop [$inst getName] takes its D from [$source getName], which is no flop of a segment"
+    }
+  }
+  set segments {}
+  set segment_flops 0
+  foreach head $heads {
+    set members [list $head]
+    while {[dict exists $follower [lindex $members end]]} {
+      lappend members [dict get $follower [lindex $members end]]
+    }
+    set clock [[$head findITerm CLK] getNet]
+    foreach member $members {
+      if {[[$member findITerm CLK] getNet] ne $clock} {
+        error "SCAN segment of [$head getName] is clocked by more than one net"
+      }
+    }
+    dict set segments $head $members
+    incr segment_flops [llength $members]
+  }
+  if {$segment_flops - [llength $heads] != $plain_count} {
+    error "SCAN [llength $heads] segments hold [expr {$segment_flops - [llength $heads]}] of $plain_count plain flops"
+  }
+  set lengths [lsort -unique -integer [lmap members [dict values $segments] {llength $members}]]
+  puts "SCAN [llength $heads] delay-line segments of $lengths flops, $segment_flops flops"
+
+  # Segments of a bank follow each other by bit, which is the dictionary
+  # order of their head names.
+  set segment_rank {}
+  set rank 0
+  foreach name [lsort -dictionary [lmap head $heads {$head getName}]] {
+    dict set segment_rank $name $rank
+    incr rank
+  }
+
   # FLOPS BY DOMAIN
   set domain_of {}
   set banks {}
+  set places {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} {
       continue
@@ -154,35 +220,53 @@ proc stitch_scan_chains {} {
     if {$port eq ""} {
       error "SCAN no clock port found for [$inst getName]"
     }
-    dict set domain_of [$inst getName] $port
-    set box [$inst getBBox]
+    set element [list $inst]
+    if {[dict exists $segments $inst]} {
+      set element [dict get $segments $inst]
+    }
     set bank [list $port [[[$inst findITerm CLK] getNet] getName]]
-    dict lappend banks $bank [list \
-      [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}] $inst]
+    foreach member $element {
+      dict set domain_of [$member getName] $port
+      set box [$member getBBox]
+      dict lappend places $bank [list \
+        [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    }
+    dict lappend banks $bank $element
   }
 
   # ORDER BY BANK
   # The flops behind one clock gate, or on the ungated clock, follow each
   # other, so that a scan hop joins two branches only where one bank ends.
-  # Banks take their turn by the place of their centre, and the flops of a
-  # bank by their own.
+  # Banks take their turn by the place of their centre. In a bank the
+  # segments come first, then the other flops by their own place.
   set flops {}
-  dict for {bank members} $banks {
+  dict for {bank elements} $banks {
     lassign $bank port net
-    set count [llength $members]
-    set centre_x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / $count}]
-    set centre_y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / $count}]
+    set bank_places [dict get $places $bank]
+    set count [llength $bank_places]
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap place $bank_places {lindex $place 0}]] / $count}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap place $bank_places {lindex $place 1}]] / $count}]
     set bank_stripe [expr {int($centre_y / $scan_stripe)}]
     set bank_along [expr {$bank_stripe % 2 ? -$centre_x : $centre_x}]
-    foreach member $members {
-      lassign $member x y inst
-      set stripe [expr {int($y / $scan_stripe)}]
-      set along [expr {$stripe % 2 ? -$x : $x}]
-      dict lappend flops $port [list $bank_stripe $bank_along $net $stripe $along $inst]
+    foreach element $elements {
+      set head [lindex $element 0]
+      if {[llength $element] > 1} {
+        set stripe -1
+        set along [dict get $segment_rank [$head getName]]
+      } else {
+        set box [$head getBBox]
+        set stripe [expr {int(([$box yMin] + [$box yMax]) / 2000.0 / $scan_stripe)}]
+        set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        set along [expr {$stripe % 2 ? -$x : $x}]
+      }
+      dict lappend flops $port [list $bank_stripe $bank_along $net $stripe $along $element]
     }
   }
 
   # CHAINS BY LOCATION
+  # Lengths count flops, so a segment that would take a chain past its
+  # length starts the next chain, and the chain is filled up with the next
+  # single flops in order.
   set chains_of {}
   foreach {index domain} $scan_chains {
     dict lappend chains_of $domain $index
@@ -200,14 +284,45 @@ proc stitch_scan_chains {} {
     foreach entry [lsort -index 0 -integer $entries] {
       lappend ordered [lindex $entry 5]
     }
-    set count [llength $ordered]
+    set count [tcl::mathop::+ {*}[lmap element $ordered {llength $element}]]
     set chain_count [llength $indexes]
-    set start 0
+    set taken {}
+    set next 0
     set position 0
     foreach index $indexes {
       set length [expr {$count / $chain_count + ($position < $count % $chain_count)}]
-      dict set chain_members $index [lrange $ordered $start [expr {$start + $length - 1}]]
-      incr start $length
+      set members {}
+      set size 0
+      while {$next < [llength $ordered]} {
+        if {[dict exists $taken $next]} {
+          incr next
+          continue
+        }
+        set element [lindex $ordered $next]
+        if {$size + [llength $element] > $length} {
+          break
+        }
+        lappend members $element
+        incr size [llength $element]
+        incr next
+      }
+
+      set filled 0
+      for {set k $next} {$size < $length && $k < [llength $ordered]} {incr k} {
+        if {[llength [lindex $ordered $k]] == 1 && ![dict exists $taken $k]} {
+          lappend members [lindex $ordered $k]
+          dict set taken $k 1
+          incr size
+          incr filled
+        }
+      }
+      if {$size != $length} {
+        error "SCAN chain $index on $domain holds $size of its $length flops, with no single flop left to fill it"
+      }
+      if {$filled > 0} {
+        puts "SCAN chain $index filled with $filled single flops from further on"
+      }
+      dict set chain_members $index $members
       incr position
     }
   }
@@ -221,7 +336,7 @@ proc stitch_scan_chains {} {
   foreach index [lsort -integer [dict keys $chain_members]] {
     set members [dict get $chain_members $index]
     set last [expr {[llength $members] - 1}]
-    while {$last >= 0 && [is_first_sync_stage [lindex $members $last] $domain_of]} {
+    while {$last >= 0 && [is_first_sync_stage [lindex $members $last end] $domain_of]} {
       incr last -1
     }
     if {$last < 0} {
@@ -235,9 +350,9 @@ proc stitch_scan_chains {} {
       error "SCAN ports of chain $index missing"
     }
     set previous [$scan_in getNet]
-    foreach inst $members {
-      [$inst findITerm SCD] connect $previous
-      set previous [net_of_output $inst Q]
+    foreach element $members {
+      [[lindex $element 0] findITerm SCD] connect $previous
+      set previous [net_of_output [lindex $element end] Q]
     }
 
     # The scan output leaves its constant for the last flop. The constant's
@@ -248,6 +363,7 @@ proc stitch_scan_chains {} {
       odb::dbInst_destroy [[lindex [$constant getITerms] 0] getInst]
       odb::dbNet_destroy $constant
     }
-    puts "SCAN chain $index on [dict get $domain_of [[lindex $members 0] getName]]: [llength $members] flops"
+    set flop_count [llength [concat {*}$members]]
+    puts "SCAN chain $index on [dict get $domain_of [[lindex $members 0 0] getName]]: $flop_count flops"
   }
 }
