@@ -24,6 +24,12 @@ WEST_PORTS = ["smp_*", "axil_*", "irq", "core_clk", "axi_clk", "smp_clk",
               "*_rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*"]
 PREDICTION_PORTS = ["pred_*"]
 NORTH_PIN_TRACK = 0.48          # Metal2 tracks from x = 0
+LANES = 3
+SEGMENT_BANKS = 4               # phase banks of each lane's delay line
+SEGMENT_ENTRIES = range(1, 19)  # plain entries behind each bank bit's scan flop
+SEGMENT_BITS = 24
+SEGMENT_CELL = "sg13g2_dfrbpq_"
+SEGMENT_NAME = re.compile(r"g_lane\[(\d+)\]\.u_lane\.bank\[(\d+)\]\[(\d+)\]\[(\d+)\]")
 
 BUFFER_MASTER = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 METRIC_MASTER = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -219,8 +225,9 @@ class Netlist:
             net = self.net_of[(source[0], self.signal_inputs(source[0])[0])]
         return None
 
-    def scan_successors(self, net):
-        """SCD pins and scan ports reached from a net through passing cells."""
+    def scan_successors(self, net, segment_flops):
+        """SCD pins, D pins of segment flops and scan ports reached from a net
+        through passing cells."""
         found, stack, seen = [], [net], set()
         while stack:
             current = stack.pop()
@@ -232,6 +239,8 @@ class Netlist:
                     if pin.startswith("scan_out"):
                         found.append(("PIN", pin))
                 elif pin == "SCD" and self.is_scan_flop(inst):
+                    found.append((inst, pin))
+                elif pin == "D" and inst in segment_flops:
                     found.append((inst, pin))
                 elif self.is_passing(inst):
                     for out, direction in self.master(inst)["pins"].items():
@@ -590,7 +599,31 @@ def main():
     flops = [n for n in components if n in components and components[n]["master"] in masters
              and netlist.is_flop(n)]
     plain = [n for n in flops if not netlist.is_scan_flop(n)]
-    report.check("scan flops", flops and not plain, f"{len(flops)} flops, {len(plain)} without scan {plain[:3]}")
+
+    # Entries 1 to 18 of each bank bit of the lanes' delay lines are plain
+    # flops that shift from their neighbour's Q, found by the flow's pattern.
+    segment_pattern = re.compile(" ".join(config["segment_pattern"]))
+    segment_flops = {n for n in plain if segment_pattern.search(n.replace("\\", ""))}
+    other_plain = [n for n in plain if n not in segment_flops]
+    report.check("scan flops", flops and not other_plain,
+                 f"{len(flops)} flops, {len(flops) - len(plain)} scan flops, {len(segment_flops)} plain in "
+                 f"delay-line segments, {len(other_plain)} other without scan {other_plain[:3]}")
+    entry_of = {}
+    for n in segment_flops:
+        found = SEGMENT_NAME.search(n.replace("\\", ""))
+        if found:
+            entry_of[n] = tuple(int(v) for v in found.groups())
+    wanted_entries = {(lane, bank, entry, bit) for lane in range(LANES) for bank in range(SEGMENT_BANKS)
+                      for entry in SEGMENT_ENTRIES for bit in range(SEGMENT_BITS)}
+    missing = wanted_entries - set(entry_of.values())
+    unexpected = sorted(n for n in segment_flops if entry_of.get(n) not in wanted_entries)
+    other_cell = sorted(n for n in segment_flops if not components[n]["master"].startswith(SEGMENT_CELL))
+    report.check("segment flops", len(segment_flops) == len(wanted_entries) and not missing
+                 and not unexpected and not other_cell,
+                 f"{len(segment_flops)} plain flops in delay-line segments, {len(wanted_entries)} wanted "
+                 f"({LANES} lanes x {SEGMENT_BANKS} banks x {len(SEGMENT_ENTRIES)} entries x {SEGMENT_BITS} bits), "
+                 f"{len(missing)} missing {sorted(missing)[:2]}, {len(unexpected)} unexpected {unexpected[:2]}, "
+                 f"{len(other_cell)} not {SEGMENT_CELL}* {other_cell[:2]}")
     domain = {n: netlist.clock_port(n) for n in flops}
     untraced = [n for n, d in domain.items() if d is None]
     report.check("flop clocks", not untraced, f"{len(untraced)} flops with no traced clock port {untraced[:3]}")
@@ -612,7 +645,7 @@ def main():
         net = netlist.net_of.get(("PIN", f"scan_in[{index}]"))
         members, problem = [], None
         while net is not None and problem is None:
-            found = netlist.scan_successors(net)
+            found = netlist.scan_successors(net, segment_flops)
             if len(found) != 1:
                 problem = f"{len(found)} scan successors after {members[-1] if members else 'scan_in'}"
             elif found[0][0] == "PIN":
@@ -623,6 +656,14 @@ def main():
                 inst = found[0][0]
                 if inst in chained or inst in members:
                     problem = f"{inst} stitched twice"
+                elif inst in segment_flops:
+                    # A segment flop is entered through its D, from the entry in front of it.
+                    previous = members[-1] if members else "scan_in"
+                    found_previous = SEGMENT_NAME.search(previous.replace("\\", ""))
+                    in_front = tuple(int(v) for v in found_previous.groups()) if found_previous else None
+                    lane, bank, entry, bit = entry_of.get(inst, (-1, -1, -1, -1))
+                    if in_front != (lane, bank, entry - 1, bit):
+                        problem = f"segment flop {inst} follows {previous}"
                 members.append(inst)
                 net = netlist.net_of.get((inst, "Q"))
         if net is None and problem is None:
@@ -630,7 +671,8 @@ def main():
         domains = {domain.get(m) for m in members}
         report.check(f"chain {index}", problem is None and domains == {wanted} and members
                      and not first_sync_stage(members[-1]),
-                     f"{len(members)} flops on {sorted(d for d in domains if d)}, wanted {wanted}"
+                     f"{len(members)} flops ({len(segment_flops.intersection(members))} in segments) on "
+                     f"{sorted(d for d in domains if d)}, wanted {wanted}"
                      + (f", {problem}" if problem else "")
                      + (", ends on a synchronizer's first stage" if members and first_sync_stage(members[-1]) else ""))
         for m in members:
