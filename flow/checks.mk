@@ -14,7 +14,8 @@ SRAM_MODELS := $(MODEL_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm
 
 # SCAN SHIFT
 # The placed netlist by default. The sign-off passes the final one, whose
-# chains are still the ones that placement stitched and reported.
+# chains are still the ones that placement stitched and reported. The plain
+# flops of the delay-line segments are counted apart, by the swap's pattern.
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 SCAN_NETLIST ?= $(PLACE_NETLIST)
 SCAN_CHAIN_REPORT ?= $(LAYOUT_DIR)/place.log
@@ -26,11 +27,15 @@ scan-shift: $(SCAN_NETLIST)
 	@mkdir -p $(CHECKS_DIR)
 	@lengths=$$(sed -n 's/^SCAN chain \([0-9]*\) on [^:]*: \([0-9]*\) flops$$/+report_length_\1=\2/p' $(SCAN_CHAIN_REPORT)); \
 	test $$(echo $$lengths | wc -w) -eq 8 || { echo "$(SCAN_CHAIN_REPORT) reports no length for eight chains"; exit 1; }; \
+	segment_pattern=$$(sed -n 's/^set segment_pattern {\(.*\)}$$/\1/p' flow/config.tcl); \
+	test -n "$$segment_pattern" || { echo "flow/config.tcl sets no segment_pattern"; exit 1; }; \
+	segment_flop="^ *sg13g2_dfrbpq_[0-9]+ [^ ]*$$segment_pattern"; \
 	scan_flops=$$(grep -cE '^ *sg13g2_sdf' $(SCAN_NETLIST)); \
-	other_storage=$$(grep -cE '^ *sg13g2_(df|dl[hl])' $(SCAN_NETLIST)); \
+	segment_flops=$$(grep -cE "$$segment_flop" $(SCAN_NETLIST)); \
+	other_storage=$$(grep -E '^ *sg13g2_(df|dl[hl])' $(SCAN_NETLIST) | grep -cvE "$$segment_flop"); \
 	echo "scan shift on $(SCAN_NETLIST)"; \
 	timeout $(CHECK_TIMEOUT) $(call simulate,scan_shift_tb,tb/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) \
-	  $$lengths +scan_flops=$$scan_flops +other_storage=$$other_storage,$(CHECKS_DIR)/scan_shift.log)
+	  $$lengths +scan_flops=$$scan_flops +segment_flops=$$segment_flops +other_storage=$$other_storage,$(CHECKS_DIR)/scan_shift.log)
 	@grep -E '^(CHAIN|NETLIST)' $(CHECKS_DIR)/scan_shift.log
 	@grep '^SCAN SHIFT PASS' $(CHECKS_DIR)/scan_shift.log
 
