@@ -1,4 +1,4 @@
-.PHONY: mf1-src mf1-synth mf1 mf1-base mf1-eco mf1-base-equivalence mf1-eco-equivalence check-taps
+.PHONY: mf1-src mf1-synth mf1 mf1-base mf1-eco mf1-base-equivalence mf1-eco-equivalence mf1-dry-run mf1-cones-cases check-taps
 
 # METAL FIX 1 SOURCES
 # A copy of the RTL, bench and model with the fix's patches applied, and a
@@ -36,6 +36,42 @@ $(MF1_SYNTH_NETLIST): $(STAMPS)/mf1-synth.sha
 
 mf1-synth: $(MF1_SYNTH_NETLIST)
 
+# DRY RUN AFTER SYNTHESIS
+# A new synthesis may map the fix's two cones anew, so their searches run on
+# each synthesized netlist, and the whole fix script then runs on a copy of
+# the placed database with the cones of the placed netlist.
+MF1_DRY_RUN := $(MF1_DIR)/dry_run
+MF1_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# The cones file lists what the fix may read or gate, found by simulation.
+find_cones = python3 eco/mf1_cones.py $(1) $(MF1_LIBERTY) > $(2)/cones.txt 2> $(2)/cones.log || \
+  { cat $(2)/cones.log; exit 1; }
+
+mf1-dry-run: $(SYNTH_NETLIST) $(PLACE_DB)
+	rm -rf $(MF1_DRY_RUN)
+	mkdir -p $(MF1_DRY_RUN)/synth
+	$(call find_cones,$(SYNTH_NETLIST),$(MF1_DRY_RUN)/synth)
+	@echo "searches on the synthesized netlist:"; cut -d' ' -f1 $(MF1_DRY_RUN)/synth/cones.txt | sort | uniq -c
+	cp $(PLACE_DB) $(MF1_DRY_RUN)/parent.odb
+	$(call find_cones,$(PLACE_NETLIST),$(MF1_DRY_RUN))
+	BUILD_DIR=$(MF1_DRY_RUN) SDC=constraints/func.sdc $(call layout,eco/mf1.tcl,$(MF1_DRY_RUN)/mf1.log)
+	@grep -E '^MF1 (drop count|.* read from|.*now on|used)' $(MF1_DRY_RUN)/mf1.log
+
+# Each broken netlist must stop the searches with its own message.
+MF1_CONE_CASES := constant_id_load:register-word.load held_count_bit:carry.alone
+
+mf1-cones-cases: $(SYNTH_NETLIST)
+	@mkdir -p $(MF1_DIR)/cone_cases
+	@for entry in $(MF1_CONE_CASES); do \
+	  case=$${entry%%:*}; message=$${entry#*:}; \
+	  python3 tests/cases/mf1_cones/mutate.py $$case $(SYNTH_NETLIST) $(MF1_DIR)/cone_cases/$$case.v || exit 1; \
+	  if python3 eco/mf1_cones.py $(MF1_DIR)/cone_cases/$$case.v $(MF1_LIBERTY) > $(MF1_DIR)/cone_cases/$$case.txt \
+	      2> $(MF1_DIR)/cone_cases/$$case.log; then echo "FAIL $$case: the searches passed"; exit 1; fi; \
+	  grep -E "^MF1 .*$$message" $(MF1_DIR)/cone_cases/$$case.log || { echo "FAIL $$case: no message with $$message"; \
+	    cat $(MF1_DIR)/cone_cases/$$case.log; exit 1; }; \
+	  echo "PASS $$case fails as it should"; \
+	done
+
 # FIX ON EACH ROUTED DATABASE
 # The same script on the base and on revision B, each in a folder of its own
 # under the parent's constraints. It reconnects spare cells only, and the
@@ -43,7 +79,7 @@ mf1-synth: $(MF1_SYNTH_NETLIST)
 # $(1) variant, $(2) parent database, $(3) constraints, $(4) parent's GDS
 define mf1_database
 MF1_$(1) := $(MF1_DIR)/$(1)
-STAMP_INPUTS_mf1-$(1)-fix = $(2) $(3) flow/config.tcl flow/load.tcl eco/mf1.tcl
+STAMP_INPUTS_mf1-$(1)-fix = $(2) $(patsubst %.odb,%.v,$(2)) $(3) flow/config.tcl flow/load.tcl eco/mf1.tcl eco/mf1_cones.py
 STAMP_COMMAND_mf1-$(1)-fix = $$(LAYOUT_COMMAND) eco/mf1.tcl
 $(STAMPS)/mf1-$(1)-fix.sha: $(4)
 
@@ -51,6 +87,7 @@ $(MF1_DIR)/$(1)/placed.def: $(STAMPS)/mf1-$(1)-fix.sha
 	mkdir -p $(MF1_DIR)/$(1)
 	rm -f $(MF1_DIR)/$(1)/placed.def $(MF1_DIR)/$(1)/fixed.odb $(MF1_DIR)/$(1)/spares_used.txt
 	cp $(2) $(MF1_DIR)/$(1)/parent.odb
+	$$(call find_cones,$(patsubst %.odb,%.v,$(2)),$(MF1_DIR)/$(1))
 	BUILD_DIR=$(MF1_DIR)/$(1) SDC=$(3) $$(call layout,eco/mf1.tcl,$(MF1_DIR)/$(1)/mf1.log)
 	@grep '^MF1' $(MF1_DIR)/$(1)/mf1.log
 

@@ -36,16 +36,6 @@ proc driver_of {net} {
   return NULL
 }
 
-proc input_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  return $nets
-}
-
 # The net behind an input port's buffer. Antenna diodes on the port are
 # passed over.
 proc port_signal {name} {
@@ -62,88 +52,6 @@ proc port_signal {name} {
   return [pin_net [lindex $loads 0] X]
 }
 
-# A net and the copies that non-inverting repair buffers make of it.
-proc copies_of {net} {
-  set copies [list $net]
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set next {}
-    foreach current $nets {
-      foreach iterm [$current getITerms] {
-        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-          set copy [pin_net [$iterm getInst] X]
-          lappend copies $copy
-          lappend next $copy
-        }
-      }
-    }
-    set nets $next
-  }
-  return $copies
-}
-
-# The output of the one cell of a kind (a pattern over the drive strengths)
-# whose inputs are these nets, each read directly or behind repair buffers.
-proc decode_of {master nets} {
-  set found {}
-  foreach copy [copies_of [lindex $nets 0]] {
-    foreach iterm [$copy getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match $master [[$inst getMaster] getName]] || $inst in $found} {
-        continue
-      }
-      set inputs [input_nets $inst]
-      set matched [llength $inputs]
-      foreach net $nets {
-        set hits 0
-        foreach copy_of_net [copies_of $net] {
-          if {$copy_of_net in $inputs} {
-            incr hits
-          }
-        }
-        if {$hits != 1} {
-          set matched -1
-        }
-      }
-      if {$matched == [llength $nets]} {
-        lappend found $inst
-      }
-    }
-  }
-  if {[llength $found] != 1} {
-    error "MF1 [llength $found] $master cells read [lmap net $nets {$net getName}]"
-  }
-  return [pin_net [lindex $found 0] Y]
-}
-
-# The output of the one inverter that reads a net, directly or behind the
-# buffers that repair put on it.
-proc inverse_of {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set next {}
-    foreach current $nets {
-      foreach iterm [$current getITerms] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        if {[string match sg13g2_inv_* $master]} {
-          lappend found [$iterm getInst]
-        } elseif {[string match sg13g2_buf_* $master]} {
-          lappend next [pin_net [$iterm getInst] X]
-        }
-      }
-    }
-    set nets $next
-  }
-  if {[llength $found] != 1} {
-    error "MF1 [llength $found] inverters read [$net getName]"
-  }
-  return [pin_net [lindex $found 0] Y]
-}
-
 proc centre_of {insts} {
   set x 0.0
   set y 0.0
@@ -153,60 +61,6 @@ proc centre_of {insts} {
     set y [expr {$y + $inst_y}]
   }
   return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
-}
-
-# Input pins that a net reaches directly or through non-inverting buffers.
-proc loads_through_buffers {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set next {}
-    foreach current $nets {
-      foreach iterm [$current getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-          lappend next [pin_net [$iterm getInst] X]
-        } else {
-          lappend found $iterm
-        }
-      }
-    }
-    set nets $next
-  }
-  return $found
-}
-
-# Registers that a cell's output reaches through logic and buffers.
-proc registers_after {start} {
-  set reached {}
-  set front [list $start]
-  set seen [list $start]
-  while {[llength $front] > 0} {
-    set next {}
-    foreach inst $front {
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-          continue
-        }
-        foreach load [[$iterm getNet] getITerms] {
-          set cell [$load getInst]
-          if {![$load isInputSignal] || $cell in $seen} {
-            continue
-          }
-          lappend seen $cell
-          if {[$cell findITerm CLK] ne "NULL"} {
-            lappend reached [string map {\\ {}} [$cell getName]]
-          } else {
-            lappend next $cell
-          }
-        }
-      }
-    }
-    set front $next
-  }
-  return $reached
 }
 
 # SPARE CLUSTERS
@@ -288,9 +142,63 @@ proc move_pin {inst pin net} {
   puts "MF1 [$inst getName]/$pin now on [$net getName]"
 }
 
+# CONES BY FUNCTION
+# eco/mf1_cones.py simulates the parent's netlist and lists, for each net
+# that the fix reads or each pin that it gates, every candidate with its
+# polarity. A candidate nearest the cells that it serves is taken.
+set cones {}
+set cones_file [open $build_dir/cones.txt]
+while {[gets $cones_file line] >= 0} {
+  dict lappend cones [lindex $line 0] [lrange $line 1 end]
+}
+close $cones_file
+
+set net_by_name {}
+foreach net [$block getNets] {
+  dict set net_by_name [string map {\\ {}} [$net getName]] $net
+}
+
+proc nearest_candidate {role x y {polarity ""}} {
+  global cones net_by_name
+  if {![dict exists $cones $role]} {
+    error "MF1 no candidate for $role"
+  }
+  set best {}
+  set best_distance 1e30
+  foreach candidate [dict get $cones $role] {
+    if {$polarity ne "" && [lindex $candidate end] ne $polarity} {
+      continue
+    }
+    if {$role eq "carry"} {
+      set inst [find_inst [string map {[ {\[} ] {\]}} [lindex $candidate 0]]]
+    } else {
+      if {![dict exists $net_by_name [lindex $candidate 0]]} {
+        error "MF1 candidate net [lindex $candidate 0] is not in the database"
+      }
+      set driver [driver_of [dict get $net_by_name [lindex $candidate 0]]]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {hypot($inst_x - $x, $inst_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $candidate
+    }
+  }
+  return $best
+}
+
+proc candidate_net {candidate} {
+  global net_by_name
+  return [dict get $net_by_name [lindex $candidate 0]]
+}
+
 # DROP COUNT SATURATION
-# All ones on the count closes the increment on the skid side of the gate
-# that starts the count's carry. Its pred_ready input keeps its own arc.
+# All ones on the count closes the increment at a pin on the tracker side of
+# the count's carry. The pred_ready arcs of the carry logic stay as they are.
 set count_bits {}
 set count_registers {}
 for {set bit 0} {$bit < 16} {incr bit} {
@@ -298,29 +206,17 @@ for {set bit 0} {$bit < 16} {incr bit} {
   lappend count_registers $register
   lappend count_bits [pin_net $register Q]
 }
-set skid [pin_net [find_inst "u_tracker.skid_valid*"] Q]
-
-# The gate reads skid_valid, directly or behind repair buffers, reaches the
-# count's lowest bit and no register outside the count.
-set carry_gate NULL
-foreach iterm [loads_through_buffers $skid] {
-  set inst [$iterm getInst]
-  if {![$iterm isInputSignal] || ![string match sg13g2_nand3_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set reached [registers_after $inst]
-  if {[lsearch -glob $reached {u_tracker.drop_count\[0\]*}] >= 0
-      && [llength [lsearch -all -inline -not -glob $reached {u_tracker.drop_count*}]] == 0} {
-    set carry_gate $inst
-    set carry_pin [[$iterm getMTerm] getName]
-  }
+lassign [centre_of $count_registers] count_x count_y
+set carry [nearest_candidate carry $count_x $count_y]
+if {$carry eq ""} {
+  error "MF1 finds no pin that gates the drop count's carry"
 }
-if {$carry_gate eq "NULL"} {
-  error "MF1 finds no gate from skid_valid into the drop count alone"
-}
-puts "MF1 drop count carry starts at [$carry_gate getName]/$carry_pin ([[$carry_gate getMaster] getName])"
+lassign $carry carry_cell carry_pin carry_form
+set carry_gate [find_inst [string map {[ {\[} ] {\]}} $carry_cell]]
+set carry_net [pin_net $carry_gate $carry_pin]
+puts "MF1 drop count carry gated at [$carry_gate getName]/$carry_pin ([[$carry_gate getMaster] getName], $carry_form)"
 
-lassign [centre_of [concat $count_registers [list $carry_gate [find_inst "u_tracker.skid_valid*"]]]] count_x count_y
+lassign [centre_of [concat $count_registers [list $carry_gate]]] count_x count_y
 lassign [nearest_clusters $count_x $count_y 2] low high
 set group_0 [spare_gate $low nand4_0 [list A [lindex $count_bits 0] B [lindex $count_bits 1] C [lindex $count_bits 2] D [lindex $count_bits 3]] drop_ones_0]
 set group_1 [spare_gate $high nand4_0 [list A [lindex $count_bits 7] B [lindex $count_bits 6] C [lindex $count_bits 5] D [lindex $count_bits 4]] drop_ones_1]
@@ -330,9 +226,17 @@ set group_4 [spare_gate $high nand2_0 [list A [lindex $count_bits 12] B [lindex 
 set group_5 [spare_gate $high nand2_1 [list A [lindex $count_bits 14] B [lindex $count_bits 15]] drop_ones_5]
 set low_full [spare_gate $low nor4_0 [list A $group_0 B $group_1 C $group_2 D $group_3] drop_low_full]
 set high_full [spare_gate $high nor2_0 [list A $group_4 B $group_5] drop_high_full]
-set skid_low [spare_gate $low inv_0 [list A $skid] drop_skid_n]
-set skid_room [spare_gate $low a21oi_0 [list A1 $low_full A2 $high_full B1 $skid_low] drop_skid_room]
-move_pin $carry_gate $carry_pin $skid_room
+
+# An active-high pin takes its net AND not full, an active-low pin its net OR
+# full.
+if {$carry_form eq "and"} {
+  set carry_low [spare_gate $low inv_0 [list A $carry_net] drop_carry_n]
+  set carry_room [spare_gate $low a21oi_0 [list A1 $low_full A2 $high_full B1 $carry_low] drop_carry_room]
+} else {
+  set carry_stop [spare_gate $low a21oi_0 [list A1 $low_full A2 $high_full B1 $carry_net] drop_carry_stop_n]
+  set carry_room [spare_gate $low inv_0 [list A $carry_stop] drop_carry_room]
+}
+move_pin $carry_gate $carry_pin $carry_room
 
 # ID VERSION 2
 # An ID read loads the register word with its address on word 0. Bit 8 is
@@ -341,33 +245,68 @@ set data_8 [find_inst "u_regs.axil_rdata\\\[8\\\]*"]
 set data_9 [find_inst "u_regs.axil_rdata\\\[9\\\]*"]
 set next_8 [pin_net $data_8 D]
 set next_9 [pin_net $data_9 D]
-set mux_8 [[driver_of $next_8] getInst]
-if {![string match sg13g2_o21ai_* [[$mux_8 getMaster] getName]]} {
-  error "MF1 rdata\[8\] is driven by [[$mux_8 getMaster] getName], not the read mux's o21ai"
-}
-set word_load_n [pin_net $mux_8 A1]
+lassign [centre_of [list $data_8 $data_9]] id_x id_y
 set address {}
-foreach bit {11 10 9 8 7 6 5 4 3 2} {
+foreach bit {5 4} {
   dict set address $bit [port_signal "axil_araddr\[$bit\]"]
 }
-# The decode of bits 11:8 is a weak nor4 far to the west. Its inverter
-# beside the register block is read instead, and inverted again in a spare.
-set nonzero_11_8 [inverse_of [decode_of sg13g2_nor4_* [lmap bit {11 10 9 8} {dict get $address $bit}]]]
-set zero_7_6 [decode_of sg13g2_nor2_* [lmap bit {7 6} {dict get $address $bit}]]
-set zero_3_2 [decode_of sg13g2_nor2_* [lmap bit {3 2} {dict get $address $bit}]]
 
-set id_cells [list $data_8 $data_9 $mux_8 [[driver_of $word_load_n] getInst] [[driver_of $nonzero_11_8] getInst] \
-  [[driver_of $zero_7_6] getInst] [[driver_of $zero_3_2] getInst]]
+# Each term is wanted low-active: the load as its inverse, each address
+# group as its zero decode. The nearest copy of a term is read, since a far
+# decode drives a long new wire, and one of the other polarity is inverted
+# in a spare. A third cluster is taken when two have too few inverters.
+set terms {}
+set inversions 0
+foreach {role name} {word_load "register-word load" address_11_10_9_8 "address bits 11:8"
+    address_7_6 "address bits 7:6" address_3_2 "address bits 3:2"} {
+  set candidate [nearest_candidate $role $id_x $id_y]
+  if {$candidate eq ""} {
+    error "MF1 no net for the $name"
+  }
+  if {[lindex $candidate end] eq "true"} {
+    incr inversions
+  }
+  puts "MF1 $name read from [lindex $candidate 0] ([lindex $candidate end])"
+  lappend terms $role $candidate
+}
+
+set id_cells [list $data_8 $data_9 [[driver_of $next_8] getInst]]
+foreach {role candidate} $terms {
+  lappend id_cells [[driver_of [candidate_net $candidate]] getInst]
+}
 lassign [centre_of $id_cells] id_x id_y
-lassign [nearest_clusters $id_x $id_y 2] near far
-set zero_11_8 [spare_gate $near inv_0 [list A $nonzero_11_8] id_zero_11_8]
+set clusters [nearest_clusters $id_x $id_y [expr {$inversions + 2 > 4 ? 3 : 2}]]
+lassign $clusters near far
+set inverters {}
+foreach cluster $clusters {
+  lappend inverters [list $cluster inv_0] [list $cluster inv_1]
+}
+proc next_inverter {} {
+  global inverters
+  set inverter [lindex $inverters 0]
+  set inverters [lrange $inverters 1 end]
+  return $inverter
+}
+
+set low_terms {}
+foreach {role candidate} $terms {
+  set net [candidate_net $candidate]
+  if {[lindex $candidate end] eq "true"} {
+    lassign [next_inverter] cluster role_name
+    set net [spare_gate $cluster $role_name [list A $net] id_${role}_n]
+  }
+  dict set low_terms $role $net
+}
 set zero_5_4 [spare_gate $near nor2_0 [list A [dict get $address 5] B [dict get $address 4]] id_zero_5_4]
-set not_word_0 [spare_gate $near nand4_0 [list A $zero_11_8 B $zero_7_6 C $zero_5_4 D $zero_3_2] id_not_word_0]
-set id_load [spare_gate $near nor2_1 [list A $word_load_n B $not_word_0] id_load]
-set next_8_n [spare_gate $near inv_1 [list A $next_8] id_next_8_n]
+set not_word_0 [spare_gate $near nand4_0 [list A [dict get $low_terms address_11_10_9_8] B [dict get $low_terms address_7_6] \
+  C $zero_5_4 D [dict get $low_terms address_3_2]] id_not_word_0]
+set id_load [spare_gate $near nor2_1 [list A [dict get $low_terms word_load] B $not_word_0] id_load]
+lassign [next_inverter] cluster role_name
+set next_8_n [spare_gate $cluster $role_name [list A $next_8] id_next_8_n]
 set id_next_8 [spare_gate $far nor2_0 [list A $next_8_n B $id_load] id_next_8]
 set next_9_n [spare_gate $far nor2_1 [list A $next_9 B $id_load] id_next_9_n]
-set id_next_9 [spare_gate $far inv_0 [list A $next_9_n] id_next_9]
+lassign [next_inverter] cluster role_name
+set id_next_9 [spare_gate $cluster $role_name [list A $next_9_n] id_next_9]
 move_pin $data_8 D $id_next_8
 move_pin $data_9 D $id_next_9
 

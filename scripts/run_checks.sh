@@ -27,6 +27,10 @@ step bench 900 make bench
 step synth 600 make synth
 step place 1200 make place
 
+# METAL FIX 1 SEARCHES AFTER SYNTHESIS
+step mf1-dry-run 600 make mf1-dry-run
+step mf1-cones-cases 300 make mf1-cones-cases
+
 # CHECKS ON THE PLACED DESIGN
 step equivalence 900 make equivalence
 step early 900 make early
