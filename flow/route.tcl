@@ -24,25 +24,6 @@ proc stop_on_overflow {report} {
 dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-
-# CHANNEL ENDS
-# The soft blockages keep cells out of the channel ends, so their tracks
-# serve wires alone and need less held back for pin access. Every net
-# between the bank and the east region passes there, and with the phase
-# banks in the lanes the upper channel's east end ran one or two tracks over
-# the full reserve.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    continue
-  }
-  set box [$blockage getBBox]
-  set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
-  dict for {layer adjustment} $channel_end_adjustments {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
-  }
-}
 set congestion_report $build_dir/reports/route_congestion.rpt
 file delete $congestion_report
 global_route -verbose -congestion_report_file $congestion_report
