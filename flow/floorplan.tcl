@@ -177,6 +177,12 @@ foreach row {1 2 3 4} {
 # grid-metric memories. East of the grid row the band holds the tracker, and
 # the north-east corner its prediction stage, near the prediction pins on
 # either edge. The regions bind global placement only.
+#
+# The metric unit is held to its band. Left free, its stage 12 registers
+# settled in the east end of the upper bank channel, between the lanes and
+# the grid row, and their wires to the mouth column took the channel mouth
+# one or two tracks over its horizontal capacity once the lanes held the
+# phase banks.
 proc add_region {name x1 y1 x2 y2} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -207,6 +213,8 @@ add_region mouths $east_region_west $row_base(1) $lane_west $bank_top
 add_region north_west $core_west [expr {$bank_top + $halo_other_side}] $lane_west $band_south
 
 set metric_row_east [expr {[tcl::mathfunc::max {*}[lmap inst $metric_memories {[$inst getBBox] xMax}]] / 1000.0}]
+add_region metric $core_west $band_south $metric_row_east [expr {$metric_base - $halo_pin_side}]
+
 set corner_west [expr {$core_east - $prediction_corner}]
 add_region tracker [expr {$metric_row_east + $halo_other_side}] $band_south $corner_west $core_top
 add_region prediction $corner_west [expr {$core_top - $prediction_corner}] $core_east $core_top

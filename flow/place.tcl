@@ -17,6 +17,7 @@ set register_groups {
 set region_units {
   mouths {bank_mux}
   north_west {u_regs u_writer u_sequencer}
+  metric {u_metric}
   tracker {u_tracker}
   prediction {prediction}
 }
