@@ -308,16 +308,55 @@ def tapped_nets(nets, parent_nets, released, places, cells):
         drivers = [placed_box(box, places[inst][:3], cells[places[inst][3]]["size"])
                    for inst, pin in old if inst in places and places[inst][3] in cells
                    for box in cells[places[inst][3]]["outputs"].get(pin, [])]
-        point = tap_point(parent_wiring, target, driver_piece(parent_wiring, drivers)) if drivers else None
+        piece = driver_piece(parent_wiring, drivers) if drivers else set()
+        point = tap_point(parent_wiring, target, piece) if drivers else None
+        stub = None
+        if point is None and piece:
+            # A driver whose piece below Metal4 is only its via stack: a tap on
+            # a far run once hung 940 um of new Metal3 on two gates. A stub
+            # grows out of the stack's Metal3 or Metal2 pad instead, and the
+            # tap lands at its end.
+            point, stub = stub_point(parent_wiring, target, piece)
         if point is None:
-            # A driver whose piece below Metal4 is only its via stack, as at a
-            # port buffer: the tap goes to the nearest run, where the antenna
-            # check judges it.
+            # A driver with no pad to grow from: the tap goes to the nearest
+            # run, where the antenna check judges it.
             point = tap_point(parent_wiring, target)
         if point is None:
             continue
-        taps.append((name, f"mf1_tap_{len(taps)}", gained, *point))
+        taps.append((name, f"mf1_tap_{len(taps)}", gained, *point, stub))
     return taps
+
+
+STUB_LENGTHS = range(TAP_GAP + TAP_CLEAR + TAP_PIN, 20000, 480)
+
+
+def stub_point(statements, target, piece):
+    """A tap at the end of a new run that grows out of a Metal3 pad of the
+    driver's piece along the layer's direction (Metal2 if there is no Metal3
+    pad), toward the new loads. Returns the tap tuple as tap_point does and
+    the stub's statement, or (None, None)."""
+    points = wiring_points(statements)
+    shapes = wiring_shapes(statements)
+    for layer, horizontal in (("Metal3", True), ("Metal2", False)):
+        pads = [box for index in sorted(piece) for box in shapes[index] if box[0] == layer]
+        for pad in sorted(pads, key=lambda box: abs((box[1] + box[3]) // 2 - target[0]) + abs((box[2] + box[4]) // 2 - target[1])):
+            x0, y0 = (pad[1] + pad[3]) // 2, (pad[2] + pad[4]) // 2
+            toward = (target[0] - x0) if horizontal else (target[1] - y0)
+            for sign in ((1, -1) if toward >= 0 else (-1, 1)):
+                for length in STUB_LENGTHS:
+                    x, y = (x0 + sign * length, y0) if horizontal else (x0, y0 + sign * length)
+                    low_x, high_x = sorted((x0, x))
+                    low_y, high_y = sorted((y0, y))
+                    reach = TAP_GAP + TAP_CLEAR
+                    clear = all(bx2 < low_x - reach or bx1 > high_x + reach or by2 < low_y - reach or by1 > high_y + reach
+                                or (bx1 <= x0 + 100 and bx2 >= x0 - 100 and by1 <= y0 + 100 and by2 >= y0 - 100)
+                                for bx1, by1, bx2, by2 in points.get(layer, []))
+                    if clear:
+                        distance = abs(x - target[0]) + abs(y - target[1])
+                        end = f"( {x} * )" if horizontal else f"( * {y} )"
+                        return (-1, layer, x, y, horizontal, distance), f"{layer} ( {x0} {y0} ) {end}"
+                    break
+    return None, None
 
 
 def hold(args):
@@ -336,12 +375,16 @@ def hold(args):
         name = net_name(entry)
         header, statements = routing_of(entry)
         if name in tapped:
-            _, tap_net, gained, index, layer, x, y, horizontal, _ = tapped[name]
+            _, tap_net, gained, index, layer, x, y, horizontal, _, stub = tapped[name]
             parent_header, parent_wiring = routing_of(parent_nets[name])
             wiring = []
             for position, statement in enumerate(parent_wiring):
                 wiring += (cut_statement(statement, x, y, horizontal) if position == index
                            else special_statements([statement], name))
+            if stub:
+                stub_start = SEGMENT.match(stub)
+                before_tap = int(stub_start.group(2) if horizontal else stub_start.group(3)) < (x if horizontal else y)
+                wiring += cut_statement(stub, x, y, horizontal)[0 if before_tap else 1:][:1]
             held.append(parent_header + "\n      + ROUTED " + "\n      NEW ".join(wiring) + " ;\n")
             loads = " ".join(f"( {inst} {pin} )" for inst, pin in gained)
             open_nets.append(f"    - {tap_net} ( PIN {tap_net} ) {loads} + USE SIGNAL ;\n")
@@ -370,8 +413,10 @@ def hold(args):
         out.write(tail)
     if args.taps:
         with open(args.taps, "w") as out:
-            out.write("# net, tap net, layer, x and y, and distance to the new loads (DEF units), a line a tapped net\n")
-            out.write("".join(f"{t[0]} {t[1]} {t[4]} {t[5]} {t[6]} {t[8]}\n" for t in taps))
+            out.write("# net, tap net, layer, x and y, and distance to the new loads (DEF units), a line a tapped net,"
+                      " and the stub that a tap at a via stack grows\n")
+            out.write("".join(f"{t[0]} {t[1]} {t[4]} {t[5]} {t[6]} {t[8]}" + (f" {t[9]}" if t[9] else "") + "\n"
+                              for t in taps))
     print(f"HOLD {len(held)} routed nets held as special wiring, {len(open_nets)} nets left to route, "
           f"{len(taps)} of them taps on parent wiring, {len(released)} released from their base wiring")
 
@@ -393,10 +438,11 @@ def splice(args):
             if line.startswith("#") or not line.strip():
                 continue
             name, tap_net = line.split()[:2]
+            stub = line.split(None, 6)[6].strip() if len(line.split()) > 6 else None
             tap_wiring = routing_of(routed.get(tap_net, ""))[1] if tap_net in routed else []
             if not tap_wiring:
                 raise ValueError(f"tap {tap_net} of net {name} is unrouted")
-            taps[name] = routing_of(parent_nets[name])[1] + tap_wiring
+            taps[name] = routing_of(parent_nets[name])[1] + ([stub] if stub else []) + tap_wiring
     merged, filled = [], 0
     for entry in nets:
         name = net_name(entry)

@@ -153,6 +153,31 @@ def main():
     case("a released net is routed whole", code == 0 and not taps_of(files["taps.txt"])
          and "    - n1 ( u1 Y ) ( u2 A ) ( u4 A ) ( u3 B ) + USE SIGNAL ;" in held, out)
 
+    # A driver whose piece below Metal4 is only its via stack grows a Metal3
+    # stub toward the new load out of the stack's pad, and the tap lands at
+    # the stub's end. The splice keeps the whole stub.
+    stack_wiring = ["Metal1 ( 1600 1500 ) Via1_XY", "Metal2 ( 1600 1500 ) Via2_YX", "Metal3 ( 1600 1500 ) Via3_XY",
+                    "Metal4 ( 1600 1500 ) ( * 60060 )", "Metal3 ( 1600 60060 ) Via3_XY",
+                    "Metal3 ( 1600 60060 ) ( 100600 * )", "Metal2 ( 100600 60060 ) Via2_YX",
+                    "Metal2 ( 100600 60060 ) ( * 1500 )", "Metal1 ( 100600 1500 ) Via1_XY"]
+    open(files["parent.def"], "w").write(layout([net("n1", [("u1", "Y"), ("u2", "A"), ("u4", "A")], stack_wiring),
+                                                 net("n2", [("u2", "Y"), ("u3", "A")], N2_WIRING)]))
+    code, out = run(*hold, "--lef", LEF)
+    taps = taps_of(files["taps.txt"]) if code == 0 else []
+    case("a driver with only its via stack below Metal4 gets a Metal3 stub, and the tap lands at x 3.4 um",
+         code == 0 and len(taps) == 1 and taps[0][2:5] == ["Metal3", "3400", "1500"]
+         and " ".join(taps[0][6:]) == "Metal3 ( 1600 1500 ) ( 3400 * )", out + str(taps))
+    held = open(files["held.def"]).read() if code == 0 else ""
+    case("held wiring of n1 holds the stub up to the cut", "Metal3 200 ( 1500 1500 ) ( 2600 1500 )" in held, held[-600:])
+    open(files["routed.def"], "w").write(routed_from(files["held.def"], ["Metal3 ( 3400 1500 ) ( 60000 * )"]))
+    code, out = run(*splice)
+    route = open(files["route.def"]).read() if code == 0 else ""
+    n1 = next((entry for entry in route.split("    - ") if entry.startswith("n1 ")), "")
+    case("splice gives n1 the parent wiring, the whole stub and the tap",
+         code == 0 and "NEW Metal3 ( 1600 1500 ) ( 3400 * )" in n1 and "Metal3 ( 3400 1500 ) ( 60000 * )" in n1
+         and all(statement in n1 for statement in stack_wiring), out + n1)
+    open(files["parent.def"], "w").write(PARENT)
+
     # A clock net stays frozen: a violation against it releases the held
     # signal nets near it, and the run stops when none is left.
     clock_wiring = ["Metal1 ( 40000 50000 ) ( 60000 * )"]
