@@ -100,6 +100,7 @@ set clock_layers Metal3-Metal5
 # repair added 288 buffers for misses that the sign-off, one corner at a
 # time, did not see.
 set corner_capacitance {slow 1.12 fast 1.0}
+set hold_uncertainty 0.05              ;# the constraints' hold uncertainty on every clock
 
 # GLOBAL ROUTE
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -115,7 +116,6 @@ set revision_b_budget 4.65            ;# prediction port delay for setup repair
 set input_activity 0.1                ;# toggles per cycle at the inputs, until the workload gives activity
 
 # SCAN
-set hold_uncertainty 0.05               ;# the constraints' hold uncertainty on every clock
 set scan_stripe 37.8                  ;# ten rows per pass of the chain order
 set scan_chains {
   0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk

@@ -119,16 +119,13 @@ repair_timing -setup -skip_pin_swap
 
 # HOLD REPAIR
 # The SRAM inputs need about 0.75 ns of hold at the slow corner. A margin of
-# 0.1 ns keeps them from failing again once the wires are extracted. Register
-# hops keep less, because the delay-line segments hop straight from Q to D
-# across leaf buffers, and the SRAM margin on them took 5,305 hold cells. The
-# SRAM margin is held as extra hold uncertainty at the macro clock pins for
-# the repair alone.
-set hold_margin 0.06
-set sram_hold_margin 0.1
-set_sram_hold_margin [expr {$sram_hold_margin - $hold_margin}]
-repair_timing -hold -hold_margin $hold_margin
-unset_sram_hold_margin
+# 0.1 ns keeps them from failing again once the wires are extracted, and
+# keeps every port path above 0.1 ns. The delay-line segments hop straight
+# from Q to D across leaf buffers and keep 0.06 ns, since the full margin on
+# them took 5,305 hold cells.
+set hold_margin 0.1
+set segment_hold_margin 0.06
+repair_hold $hold_margin $segment_hold_margin
 
 # LEGALIZATION
 detailed_placement

@@ -48,27 +48,39 @@ proc hold_prediction_port_nets {} {
   }
 }
 
-# The SRAM inputs keep a larger hold margin than register hops. Repair takes
-# one margin for all paths, so the difference is added to the hold
-# uncertainty at the macro clock pins while it runs.
-proc sram_clock_pins {} {
-  set pins {}
+# HOLD REPAIR
+# Every path keeps the given margin over its hold check, but for the
+# delay-line segment hops, which keep the segment margin. Repair takes one
+# margin for all paths, so the difference comes off the hold uncertainty at
+# the bank flip-flops' clock pins while it runs. The prediction port buffers
+# stay buffers, since revision B moves them with their pins: a delay cell in
+# their place once stopped its script.
+proc repair_hold {margin segment_margin} {
+  global hold_uncertainty
+  set bank_pins {}
   foreach pin [all_registers -clock_pins] {
-    if {[string match RM_IHPSG13_* [get_property [get_property $pin instance] ref_name]]} {
-      lappend pins $pin
+    if {[string match {*.u_lane.bank\[*} [get_full_name $pin]]} {
+      lappend bank_pins $pin
     }
   }
-  if {[llength $pins] == 0} {
-    error "no SRAM clock pin found"
+  if {[llength $bank_pins] == 0} {
+    error "no delay-line bank clock pin found"
   }
-  return $pins
-}
-
-proc set_sram_hold_margin {extra} {
-  global hold_uncertainty
-  set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] [sram_clock_pins]
-}
-
-proc unset_sram_hold_margin {} {
-  unset_clock_uncertainty -hold [sram_clock_pins]
+  set_clock_uncertainty -hold [expr {$hold_uncertainty - ($margin - $segment_margin)}] $bank_pins
+  set port_buffers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match pred_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {![[$iterm getInst] isDoNotTouch]} {
+          lappend port_buffers [$iterm getInst]
+          [$iterm getInst] setDoNotTouch 1
+        }
+      }
+    }
+  }
+  repair_timing -hold -hold_margin $margin
+  foreach inst $port_buffers {
+    $inst setDoNotTouch 0
+  }
+  unset_clock_uncertainty -hold $bank_pins
 }

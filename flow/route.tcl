@@ -40,15 +40,13 @@ report_checks -path_delay min_max -format slack_only -digits 3 >> $build_dir/rep
 # against its global route in a rebuild with the spare cells.
 set cap_margin 20
 set setup_margin 0.15
-set hold_margin 0.06
-set sram_hold_margin 0.1
+set hold_margin 0.1
+set segment_hold_margin 0.06
 global_route -start_incremental
 repair_design -cap_margin $cap_margin
 prediction_budgets $revision_b_budget
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-set_sram_hold_margin [expr {$sram_hold_margin - $hold_margin}]
-repair_timing -hold -hold_margin $hold_margin
-unset_sram_hold_margin
+repair_hold $hold_margin $segment_hold_margin
 detailed_placement
 set congestion_report $build_dir/reports/route_congestion_repaired.rpt
 file delete $congestion_report
@@ -110,7 +108,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 repair_design -cap_margin $routed_cap_margin
 repair_timing -setup -skip_pin_swap -setup_margin $routed_setup_margin
-repair_timing -hold -hold_margin $routed_hold_margin
+repair_hold $routed_hold_margin $routed_hold_margin
 detailed_placement
 set changed 0
 set reroute {}
