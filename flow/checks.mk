@@ -15,7 +15,9 @@ SRAM_MODELS := $(MODEL_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm
 # SCAN SHIFT
 # The placed netlist by default. The sign-off passes the final one, whose
 # chains are still the ones that placement stitched and reported. The plain
-# flops of the delay-line segments are counted apart, by the swap's pattern.
+# flops of the delay-line segments are counted apart, by the swap's pattern,
+# and the bench, which is locked, is given as its count of scan flops the
+# flops that the chains must hold: the scan flops and the segment flops.
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 SCAN_NETLIST ?= $(PLACE_NETLIST)
 SCAN_CHAIN_REPORT ?= $(LAYOUT_DIR)/place.log
@@ -33,9 +35,9 @@ scan-shift: $(SCAN_NETLIST)
 	scan_flops=$$(grep -cE '^ *sg13g2_sdf' $(SCAN_NETLIST)); \
 	segment_flops=$$(grep -cE "$$segment_flop" $(SCAN_NETLIST)); \
 	other_storage=$$(grep -E '^ *sg13g2_(df|dl[hl])' $(SCAN_NETLIST) | grep -cvE "$$segment_flop"); \
-	echo "scan shift on $(SCAN_NETLIST)"; \
+	echo "scan shift on $(SCAN_NETLIST): $$scan_flops scan flops, $$segment_flops segment flops"; \
 	timeout $(CHECK_TIMEOUT) $(call simulate,scan_shift_tb,tb/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) \
-	  $$lengths +scan_flops=$$scan_flops +segment_flops=$$segment_flops +other_storage=$$other_storage,$(CHECKS_DIR)/scan_shift.log)
+	  $$lengths +scan_flops=$$((scan_flops + segment_flops)) +other_storage=$$other_storage,$(CHECKS_DIR)/scan_shift.log)
 	@grep -E '^(CHAIN|NETLIST)' $(CHECKS_DIR)/scan_shift.log
 	@grep '^SCAN SHIFT PASS' $(CHECKS_DIR)/scan_shift.log
 
