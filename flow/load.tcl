@@ -39,11 +39,16 @@ proc prediction_budgets {budget} {
 
 # Revision B moves the one buffer beside each prediction pin with its pin, so
 # from the tree on no hold buffer, repair buffer or antenna diode may join the
-# nets between those pins and their buffers.
+# nets between those pins and their buffers, and the buffers stay buffers.
+# The sizing before detailed routing once made 18 of them delay cells for
+# hold, which stopped revision B's script.
 proc hold_prediction_port_nets {} {
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[string match pred_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
       [$bterm getNet] setDoNotTouch 1
+      foreach iterm [[$bterm getNet] getITerms] {
+        [$iterm getInst] setDoNotTouch 1
+      }
     }
   }
 }
@@ -52,9 +57,7 @@ proc hold_prediction_port_nets {} {
 # Every path keeps the given margin over its hold check, but for the
 # delay-line segment hops, which keep the segment margin. Repair takes one
 # margin for all paths, so the difference comes off the hold uncertainty at
-# the bank flip-flops' clock pins while it runs. The prediction port buffers
-# stay buffers, since revision B moves them with their pins: a delay cell in
-# their place once stopped its script.
+# the bank flip-flops' clock pins while it runs.
 proc repair_hold {margin segment_margin} {
   global hold_uncertainty
   set bank_pins {}
@@ -67,20 +70,6 @@ proc repair_hold {margin segment_margin} {
     error "no delay-line bank clock pin found"
   }
   set_clock_uncertainty -hold [expr {$hold_uncertainty - ($margin - $segment_margin)}] $bank_pins
-  set port_buffers {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match pred_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-      foreach iterm [[$bterm getNet] getITerms] {
-        if {![[$iterm getInst] isDoNotTouch]} {
-          lappend port_buffers [$iterm getInst]
-          [$iterm getInst] setDoNotTouch 1
-        }
-      }
-    }
-  }
   repair_timing -hold -hold_margin $margin
-  foreach inst $port_buffers {
-    $inst setDoNotTouch 0
-  }
   unset_clock_uncertainty -hold $bank_pins
 }
