@@ -51,6 +51,14 @@ detailed_placement
 set congestion_report $build_dir/reports/route_congestion_repaired.rpt
 file delete $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
+
+# The incremental update reroutes only round the changed cells, in three
+# passes, and once left one edge one track over where the full route had
+# none. The whole design is then routed again, with all its rounds.
+if {[file exists $congestion_report]} {
+  file rename -force $congestion_report $build_dir/reports/route_congestion_incremental.rpt
+  global_route -congestion_report_file $congestion_report
+}
 stop_on_overflow $congestion_report
 estimate_parasitics -global_routing
 report_tns -digits 3 >> $build_dir/reports/global_route_timing.rpt
