@@ -55,9 +55,15 @@ global_route -end_incremental -congestion_report_file $congestion_report
 # The incremental update reroutes only round the changed cells, in three
 # passes, and once left one edge one track over where the full route had
 # none. The whole design is then routed again, with all its rounds.
+# The old markers are removed first, since the router writes every stored
+# marker into its report.
 if {[file exists $congestion_report]} {
   file rename -force $congestion_report $build_dir/reports/route_congestion_incremental.rpt
-  global_route -congestion_report_file $congestion_report
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  global_route -verbose -congestion_report_file $congestion_report
 }
 stop_on_overflow $congestion_report
 estimate_parasitics -global_routing
