@@ -8,7 +8,9 @@ faults that they could show with a failing case (R1 to R13). A second review
 of the plan found S1 to S6. A third review, of the spare cells and metal fix 1,
 worked cases through the plan against the built block and found M1 to M4. A
 fourth review, of the power recovery plan for release 1.3, read it against
-the requirements and the built release 1.2 and found P1 to P5.
+the requirements and the built release 1.2 and found P1 to P5. A fifth
+review, of the polyphase correlation delay line, read the plan against the
+requirements and the built release 1.3 candidate and found L1 to L4.
 Each fix below is part of the Hematite-ACQ specification or the Hematite-ACQ
 interface. Later changes to the architecture get the same review and are
 added here.
@@ -337,6 +339,52 @@ they come.
        headroom after the tree.
      - The routed-area script and the hold cell count on all four databases
        (runs Q7 and Q8)
+   * - L1
+     - A changed lane changes the flat synthesis of the whole block. Metal
+       fix 1 found the carry gate of ``u_tracker.drop_count`` (a nand3 from
+       ``skid_valid``) and the read multiplexer of ``u_regs.axil_rdata[8]``
+       (an o21ai) by cell type, and every earlier synthesis that differed
+       only in gated registers mapped those cones anew, so two of the four
+       databases would not be made.
+     - serious
+     - The fix finds its cones by function. ``eco/mf1_cones.py`` simulates
+       the parent's netlist and lists the nets equal to the register-word
+       load and the address decodes, and the tracker-side pins whose gating
+       gates the count's carry of every bit. The searches run straight
+       after each synthesis, and two broken netlists must stop them.
+     - ``make mf1-dry-run`` and ``make mf1-cones-cases`` in CI. The
+       searches by cell type failed on the first synthesis with the phase
+       banks (run V1), and those by function pass (runs V2 to V4)
+   * - L2
+     - The four-phase select (1,368 four-way multiplexers, about 52,000
+       um2) with its select buffers, gates and hold cells does not fit the
+       about 3,000 um2 left below 56%, while every flip-flop must be a scan
+       flip-flop.
+     - serious
+     - Entries 1 to 18 of every bank bit are plain flip-flops with reset,
+       as shift-register segments of the chains. The swap, the stitcher,
+       the floorplan and scan check and the scan shift simulation follow
+       the segments (specification, Modes and scan).
+     - The routed-area script, ``make check-floorplan`` with its case of a
+       plain flip-flop outside a segment, and ``make scan-shift`` through
+       all eight chains (run V4)
+   * - L3
+     - The first estimate scaled the whole line by its share of clocked
+       flip-flops (about 9 mW), but most of a line flip-flop's power is data,
+       a bank entry toggles more per load, and the select adds about 5 mW.
+     - minor
+     - Estimate corrected to about 15 mW for line and select, about 50 mW
+       for the base.
+     - The sign-off's power and the breakdown by register (run V4)
+   * - L4
+     - An enable register that loads the decode of the counter's present
+       value shifts bank 0 on edge 2 with sample 1, so every tap reads one
+       sample off.
+     - minor
+     - Each enable and select register loads the decode of the counter's
+       next value (specification, Correlation delay line).
+     - ``make lane-equivalence``, and its case with the present-value
+       decode, which must fail
 
 The first review also recomputed and found sound: 49,152 cycles per 96 x 4
 grid with four lanes, the 32-bit record, the macro area and core size, the

@@ -177,6 +177,73 @@ with the best and loaded when strictly greater, all in one cycle. The metric cod
 is registered before the compare, and the compare is only as wide as the
 14-bit code.
 
+Correlation delay line
+----------------------
+
+Stage 8 adds the symbol sums of ages 0, 4, ..., 76 samples. All twenty have
+the phase (sample count modulo 4) of the newest sample, so in any cycle the
+samples of the other three phases only wait. From release 1.3 the line is
+held as a newest register and four phase banks, and each bank is clocked
+only on the edge that shifts it. The reason is the power breakdown by
+register of run Q8, in which the old line, 77 entries shifting on every
+lane clock, drew 34.84 mW of the base's 69.89 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Content
+     - Clock
+   * - ``newest`` (24 bits)
+     - ``{T_i, T_q}`` of the newest sample, age 0 (the stage 7 register)
+     - lane clock
+   * - ``bank[b][j]`` (b = 0 to 3, j = 0 to 18, 24 bits)
+     - the phase-b sample of age 4 (j + 1) in the cycle in which ``newest``
+       holds a phase-b sample
+     - ``g_bank[b].u_bank_gate``, open on ``bank_enable[b]`` or ``scan_en``
+   * - ``bank_phase`` (2 bits)
+     - phase of the sample in ``newest``: lane clock edges since the lane
+       reset, modulo 4
+     - lane clock
+   * - ``bank_enable`` (4 bits)
+     - one-hot decode of ``bank_phase + 1``
+     - lane clock
+   * - ``tap_select[c]`` (c = 0 to 7, 4 bits)
+     - one-hot decode of ``bank_phase + 1``, one copy per three bits of the
+       word
+     - lane clock
+
+A bank shifts by one entry, entry 0 taking ``newest``, on the edge after a
+sample of its phase reached ``newest``. Its enable register therefore loads
+the decode of the phase's next value, so that ``bank_enable[b]`` is high in
+exactly the cycle in which ``newest`` holds a phase-b sample. Loading the
+decode of the present value would shift each bank one sample late, and
+every tap would read the sample one younger than the old line's.
+
+Stage 8 reads tap 0 from ``newest`` and tap k (k = 1 to 19, age 4k) from
+entry k - 1 of the bank named by ``tap_select``. The select is an AND-OR of
+the four banks under the one-hot select, 456 bits per lane. Its registers
+are copies of the enable, so that no decode stands between a register and
+the select, and each copy drives 114 select inputs.
+
+The counter, enables and selects run on the lane clock below the lane gate,
+so that the banks stand still whenever the old line did. Everything resets
+to zero but the enable and select registers, which reset to phase 0. From
+reset on, the banks hold the old line's entries in every cycle. With
+``c = bank_phase``, old entry 4j (j = 1 to 19) is entry j - 1 of bank c, and
+old entry 4j + r (r = 1 to 3, j = 0 to 18) is entry j of bank
+(c - r) mod 4. Stage 8 therefore sees the old taps, and the 13-cycle
+latency, the lane's ports and its reset behaviour are unchanged. The lane
+gained one input, ``scan_en``, for the bank gates. ``make
+lane-equivalence`` proves the new lane equal to release 1.2's lane at the
+lane's ports in every cycle from reset, with the mapping above as the
+inductive invariant (section Verification in the run record of release
+1.3).
+
+The flip-flop count stays 24 + 4 x 19 x 24 = 1,848 per lane. Entries 1 to
+18 of every bank bit are plain flip-flops with reset (``sg13g2_dfrbpq_1``),
+because they shift from their neighbour in both modes (Modes and scan).
+
 Throughput
 ----------
 
@@ -390,8 +457,9 @@ ports run at 20 ns (50 MHz), and ``scan_en`` and ``test_mode`` are 1. The
 reset synchronizers are bypassed by ``test_mode`` and the clock gates are
 opened by ``scan_en``.
 
-Every flip-flop is a scan flip-flop. The flops are stitched after placement,
-by location, into eight chains, each inside one clock domain:
+Every flip-flop is a scan flip-flop, except entries 1 to 18 of the lanes'
+delay-line banks. The flops are stitched after placement, by location, into
+eight chains, each inside one clock domain:
 
 .. list-table::
    :header-rows: 1
@@ -408,6 +476,17 @@ by location, into eight chains, each inside one clock domain:
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The six ``core_clk``
 chains are balanced against each other. ``scan_en`` has a separate buffer tree.
 The memories are not in the chains, and their BIST pins are tied inactive.
+
+Each bit of a delay-line bank is a shift-register segment of its chain
+(288 segments, 5,184 plain flip-flops). Entry 0 is a scan flip-flop whose
+scan input takes the previous chain element, and entries 1 to 18 shift from
+their neighbour through ``D`` in both modes, since the bank gate opens on
+``scan_en``. A segment is stitched as one element, entry 0 to entry 18 of one
+bit and then entry 0 of the next bit, and the segments of a bank follow each
+other. Chain lengths count the segment flip-flops, and a chain that a whole
+segment would overfill is topped up with single flip-flops. The swap to scan
+flip-flops leaves out the inner entries by their register names, and the
+floorplan check counts them apart and allows no other plain flip-flop.
 
 Clock gating
 ------------
@@ -426,7 +505,7 @@ hypothesis registers (NCO rate, phase and frequency words, table address),
 the metric unit's result and peak registers and the sequencer's grid and
 walk registers. Each has ``SCE`` on ``scan_en`` like the gates of the RTL.
 The tracker, the register block and the stream input register are left
-out, so that metal fix 1 finds its cones by structure and the port
+out, so that metal fix 1's cones stay out of the gated banks and the port
 registers stay on ungated clocks near the mean arrival that their budgets
 count from. The capture writer's enabled banks (690 bits) get no gate from
 the synthesis, for a cause that was not found (run S2 in the power recovery
@@ -951,14 +1030,15 @@ Metal fix 1
    * whole: the 18 new nets, the nets that lost a load (the four clusters'
      tie nets, ``skid_valid`` and the old D nets of ``axil_rdata[8]`` and
      ``axil_rdata[9]``), and a decode with no run long enough for a tap;
-   * for each other net that only gained a load (the 16 count bits, three
-     decodes and two address inputs), a tap from the new load to a pin cut
+   * for each other net that only gained a load (the count bits, the
+     decodes and the address inputs), a tap from the new load to a pin cut
      into that net's parent wiring. The tap lands on the piece of wiring that
      joins the driver below Metal4, so that no new gate hangs on a long run
      without the driver's diffusion while the lower layers are made (the
-     antenna rule), unless that piece is only the driver's via stack, as at
-     a port buffer. The parent wiring stays as it was, and the tap is added
-     to it.
+     antenna rule). Where that piece is only the driver's via stack, a
+     Metal3 stub grows out of the stack's pad toward the new load and the
+     tap lands at its end. The parent wiring stays as it was, and the tap
+     and any stub are added to it.
 
    Where a held wire blocks the route, that net alone is routed again on
    Metal1 to Metal3, up to three rounds, as for revision B, and a net whose
@@ -969,26 +1049,35 @@ Metal fix 1
    capacitance limit of two count registers, and letting the router also
    move neighbouring wires changed every layer from Metal1 to Metal5.
 
-   Each part of the fix takes the two free clusters nearest to the cells
-   that it joins. The drop count takes clusters 14 and 15 in the tracker
-   band. Six NAND terms over the 16 count bits (two
-   nand4 on bits 7:0, four nand2 on bits 15:8) feed a nor4, which is high
-   when bits 11:0 are all ones, and a nor2 for bits 15:12. With an inverter
-   of ``skid_valid``, an a21oi then gives ``skid_valid`` AND NOT all-ones.
-   This replaces ``skid_valid`` at the input of the nand3 that starts the
-   count's carry. The ``pred_ready`` input of that gate is not touched,
-   because it lies on the thinnest port path of revision B.
+   The fix finds the cells and nets that it reads by their function, because
+   each new synthesis maps the tracker and register block anew.
+   ``eco/mf1_cones.py`` simulates the parent's netlist on 65,536 random
+   patterns and lists every net equal to the register-word load of
+   ``axil_rdata`` (an accepted read of the register space that no memory
+   answer or abort overrides) or to a decode of address bits 11:8, 7:6 or
+   3:2, in either polarity, and every input pin on the tracker side of the
+   count that gates the carry into all 16 bits and nothing else. The script
+   takes the candidate nearest the cells that it serves and inverts in a
+   spare where the polarity differs. The searches run on each synthesized
+   netlist (``make mf1-dry-run``, in CI), and two broken netlists must stop
+   them (``make mf1-cones-cases``).
 
-   The ID takes clusters 09 and 03 in the north-west region. A new nor2 of
-   address bits 5 and 4 and a nand4 with the design's own decodes of bits
-   7:6 and 3:2 and a spare inverter of its inverted decode of bits 11:8 give
-   "not word 0". The decode of bits 11:8 itself is a weak nor4 about 300 um
-   to the west, and loading it broke the slew limit in run SP1, so the
-   inverter beside the register block is read instead. A nor2 of "not word
-   0" with the read mux's register-word load, which is active low, gives the
-   ID load. The D input of ``axil_rdata[8]`` becomes
-   its old D AND NOT the ID load (an inverter and a nor2), and that of
-   ``axil_rdata[9]`` its old D OR the ID load (a nor2 and an inverter).
+   Each part of the fix takes the two free clusters nearest to the cells
+   that it joins. Six NAND terms over the 16 count bits (two nand4 on bits
+   7:0, four nand2 on bits 15:8) feed a nor4, which is high when bits 11:0
+   are all ones, and a nor2 for bits 15:12. An a21oi with an inverter then
+   gives the gated pin its old net AND NOT all-ones, or its old net OR
+   all-ones where the pin is active low. The ``pred_ready`` arcs of the
+   count's logic are not touched, because they lie on the thinnest port
+   path of revision B.
+
+   For the ID a new nor2 of address bits 5 and 4 and a nand4 with the
+   design's own zero decodes of bits 11:8, 7:6 and 3:2 give "not word 0". A
+   nor2 of "not word 0" with the inverse of the register-word load gives
+   the ID load. The D input of ``axil_rdata[8]`` becomes its old D AND NOT
+   the ID load (an inverter and a nor2), and that of ``axil_rdata[9]`` its
+   old D OR the ID load (a nor2 and an inverter). Each decode read in the
+   other polarity takes one more spare inverter.
 
    Equivalence of each MF1 netlist with the synthesis of the patched RTL
    passed in runs Q3 and Q5. Each MF1 database has its own sign-off configuration,
