@@ -237,8 +237,8 @@ latency, the lane's ports and its reset behaviour are unchanged. The lane
 gained one input, ``scan_en``, for the bank gates. ``make
 lane-equivalence`` proves the new lane equal to release 1.2's lane at the
 lane's ports in every cycle from reset, with the mapping above as the
-inductive invariant (section Verification in the run record of release
-1.3).
+inductive invariant (power recovery record, Phase banks: the second
+attempt).
 
 The flip-flop count stays 24 + 4 x 19 x 24 = 1,848 per lane. Entries 1 to
 18 of every bank bit are plain flip-flops with reset (``sg13g2_dfrbpq_1``),
