@@ -7,23 +7,28 @@ foreach lef [glob $kit_dir/sg13g2_sram/lef/RM_IHPSG13_*.lef] {
 read_def $::env(DEF)
 
 # MARKED CELLS
-# Spare cells in the first highlight colour, clock gates in the second.
+# Spare cells in the first highlight colour, clock gates in the second, and
+# the delay-line bank gates in the third.
 set spares 0
 set gates 0
+set bank_gates 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {[string match spare_* $name]} {
     select -type Inst -name $name -highlight 0
     incr spares
+  } elseif {[string match *u_bank_gate* $name]} {
+    select -type Inst -name $name -highlight 2
+    incr bank_gates
   } elseif {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
     select -type Inst -name $name -highlight 1
     incr gates
   }
 }
-if {$spares == 0 || $gates == 0} {
-  error "PICTURE found $spares spare cells and $gates clock gates"
+if {$spares == 0 || $gates == 0 || $bank_gates == 0} {
+  error "PICTURE found $spares spare cells, $gates clock gates and $bank_gates bank gates"
 }
-puts "PICTURE $spares spare cells, $gates clock gates"
+puts "PICTURE $spares spare cells, $gates clock gates, $bank_gates bank gates"
 
 # Wires, rails and fill would hide the marks, so only cells and macros are drawn.
 set image $::env(IMAGE)
