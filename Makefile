@@ -120,6 +120,7 @@ clean:
 	rm -rf $(BUILD)
 include flow/backend.mk
 include flow/checks.mk
+include flow/lane_equivalence.mk
 include eco/eco.mk
 include eco/mf1.mk
 include eco/mf1_bench.mk
