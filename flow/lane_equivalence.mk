@@ -1,4 +1,4 @@
-.PHONY: lane-equivalence lane-equivalence-reference
+.PHONY: lane-equivalence lane-equivalence-cases lane-equivalence-reference
 
 LANE_DIR := $(BUILD)/lane_equivalence
 LANE_CASES := tests/cases/lane_equivalence
@@ -12,9 +12,28 @@ lane-equivalence-reference:
 
 # SEQUENTIAL EQUIVALENCE PROOF
 # The bank gate lemma on the latch model, then the lane against release 1.2's
-# lane by 1-induction on the cycle model. Only two proofs pass.
+# lane by 1-induction on the cycle model. Both must end in a proof.
 lane-equivalence:
 	@mkdir -p $(LANE_DIR)
 	$(LANE_PROVE) $(LANE_DIR)/gate gate scripts/lane_equivalence_clock_gate.sv
 	$(LANE_PROVE) $(LANE_DIR)/lane lane rtl/acq_lane.sv prove 1 all
 	@echo "PASS the lane equals release 1.2's lane at its ports"
+
+# BAD CASES
+# Each must fail with a counterexample or a failed step. A proof, an error or
+# a time-out fails the target. The second run of the present-phase enables
+# checks four cycles from reset in its base case, to find the counterexample.
+expect_failure = $(1); status=$$?; \
+  if [ $$status -eq 1 ] || [ $$status -eq 2 ]; then echo "PASS $(2)"; else echo "FAIL $(2): exit $$status"; exit 1; fi
+
+lane-equivalence-cases:
+	@mkdir -p $(LANE_DIR)/present_phase_enable $(LANE_DIR)/open_high_gate
+	patch -s -o $(LANE_DIR)/present_phase_enable/acq_lane.sv rtl/acq_lane.sv $(LANE_CASES)/present_phase_enable.patch
+	@$(call expect_failure,$(LANE_PROVE) $(LANE_DIR)/present_phase_enable/step lane \
+	  $(LANE_DIR)/present_phase_enable/acq_lane.sv prove 1 all,the present-phase enables fail the inductive step)
+	@$(call expect_failure,$(LANE_PROVE) $(LANE_DIR)/present_phase_enable/reset lane \
+	  $(LANE_DIR)/present_phase_enable/acq_lane.sv prove 4 all,the present-phase enables break the invariant from reset)
+	patch -s -o $(LANE_DIR)/open_high_gate/lane_equivalence_clock_gate.sv scripts/lane_equivalence_clock_gate.sv \
+	  $(LANE_CASES)/open_high_gate.patch
+	@$(call expect_failure,$(LANE_PROVE) $(LANE_DIR)/open_high_gate gate \
+	  $(LANE_DIR)/open_high_gate/lane_equivalence_clock_gate.sv,a gate whose latch is open while the clock is high fails the gate lemma)
