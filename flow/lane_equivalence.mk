@@ -28,12 +28,12 @@ expect_failure = $(1); status=$$?; \
 
 lane-equivalence-cases:
 	@mkdir -p $(LANE_DIR)/present_phase_enable $(LANE_DIR)/open_high_gate
-	patch -s -o $(LANE_DIR)/present_phase_enable/acq_lane.sv rtl/acq_lane.sv $(LANE_CASES)/present_phase_enable.patch
+	patch -s -o - rtl/acq_lane.sv $(LANE_CASES)/present_phase_enable.patch > $(LANE_DIR)/present_phase_enable/acq_lane.sv
 	@$(call expect_failure,$(LANE_PROVE) $(LANE_DIR)/present_phase_enable/step lane \
 	  $(LANE_DIR)/present_phase_enable/acq_lane.sv prove 1 all,the present-phase enables fail the inductive step)
 	@$(call expect_failure,$(LANE_PROVE) $(LANE_DIR)/present_phase_enable/reset lane \
 	  $(LANE_DIR)/present_phase_enable/acq_lane.sv prove 4 all,the present-phase enables break the invariant from reset)
-	patch -s -o $(LANE_DIR)/open_high_gate/lane_equivalence_clock_gate.sv scripts/lane_equivalence_clock_gate.sv \
-	  $(LANE_CASES)/open_high_gate.patch
+	patch -s -o - scripts/lane_equivalence_clock_gate.sv \
+	  $(LANE_CASES)/open_high_gate.patch > $(LANE_DIR)/open_high_gate/lane_equivalence_clock_gate.sv
 	@$(call expect_failure,$(LANE_PROVE) $(LANE_DIR)/open_high_gate gate \
 	  $(LANE_DIR)/open_high_gate/lane_equivalence_clock_gate.sv,a gate whose latch is open while the clock is high fails the gate lemma)

@@ -16,7 +16,7 @@ module lane_equivalence
 
   localparam int PHASES = 4;
   localparam int BANK_DEPTH = 19;
-  localparam int SELECT_COPIES = 4;
+  localparam int SELECT_COPIES = 8;
 
   // LANES
   logic        reference_valid;
