@@ -229,6 +229,8 @@ signoff:
 	  case "$$line" in "SIGNOFF PASS"*) echo "PASS $$1, $$line" ;; *) echo "FAIL $$1, $${line:-no verdict}" ;; esac; \
 	}; \
 	step build $(STEP_MAKE) finish; \
+	step lane-equivalence $(STEP_MAKE) lane-equivalence; \
+	step lane-equivalence-cases $(STEP_MAKE) lane-equivalence-cases; \
 	if [ $$status -eq 0 ]; then step eco-build $(STEP_MAKE) eco; fi; \
 	if [ $$status -eq 0 ]; then step mf1-build $(STEP_MAKE) mf1 mf1-synth; fi; \
 	if [ $$status -eq 0 ]; then \

@@ -31,6 +31,10 @@ step place 1200 make place
 step mf1-dry-run 600 make mf1-dry-run
 step mf1-cones-cases 300 make mf1-cones-cases
 
+# LANE EQUIVALENCE
+step lane-equivalence 600 make lane-equivalence
+step lane-equivalence-cases 300 make lane-equivalence-cases
+
 # CHECKS ON THE PLACED DESIGN
 step equivalence 900 make equivalence
 step early 900 make early
