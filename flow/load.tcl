@@ -37,16 +37,22 @@ proc prediction_budgets {budget} {
   set_output_delay {*}$edge -max $budget [get_ports {pred_valid pred_data[*]}]
 }
 
-# Revision B moves the one buffer beside each prediction pin with its pin, so
-# from the tree on no hold buffer, repair buffer or antenna diode may join the
-# nets between those pins and their buffers, and the buffers stay buffers.
-# The sizing before detailed routing once made 18 of them delay cells for
-# hold, which stopped revision B's script.
+# Every port keeps the buffer that placement put beside it, so from the tree
+# on no cell may join or leave the net between a pin and its buffer: a repair
+# once took out the buffer of smp_rst_n and put the synchronizer's clears on
+# the pin. Revision B moves the one buffer beside each prediction pin with its
+# pin, so those buffers also stay buffers: the sizing before detailed routing
+# once made 18 of them delay cells for hold, which stopped revision B's
+# script.
 proc hold_prediction_port_nets {} {
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match pred_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-      [$bterm getNet] setDoNotTouch 1
-      foreach iterm [[$bterm getNet] getITerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    $net setDoNotTouch 1
+    if {[string match pred_* [$bterm getName]]} {
+      foreach iterm [$net getITerms] {
         [$iterm getInst] setDoNotTouch 1
       }
     }
