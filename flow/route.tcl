@@ -105,54 +105,68 @@ set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set routed_setup_margin 0.05          ;# the sign-off read 0.02 ns less than this session on one path
 set routed_hold_margin 0.05
 set routed_cap_margin 5               ;# a flop in the buffer bank drove 301.7 fF of extracted wire, at most 300
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/route.spef
-dict for {corner scale} $corner_capacitance {
-  exec python3 $flow_dir/scale_spef.py $build_dir/route.spef $scale $build_dir/route_$corner.spef
-  read_spef -corner $corner $build_dir/route_$corner.spef
-}
-report_tns -digits 3 > $build_dir/reports/route_timing.rpt
-report_worst_slack -max -digits 3 >> $build_dir/reports/route_timing.rpt
-report_worst_slack -min -digits 3 >> $build_dir/reports/route_timing.rpt
-set block [ord::get_db_block]
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-remove_fillers
-repair_design -cap_margin $routed_cap_margin
-repair_timing -setup -skip_pin_swap -setup_margin $routed_setup_margin
-repair_hold $routed_hold_margin $routed_hold_margin
-detailed_placement
-set changed 0
-set reroute {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
-    continue
+
+# One pass: time the extracted wires, repair, place the changed cells and
+# route their nets again.
+proc repair_routed {pass} {
+  global build_dir flow_dir extraction_rules corner_capacitance routed_cap_margin routed_setup_margin \
+    routed_hold_margin antenna_margin fill_cells
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $build_dir/route.spef
+  dict for {corner scale} $corner_capacitance {
+    exec python3 $flow_dir/scale_spef.py $build_dir/route.spef $scale $build_dir/route_$corner.spef
+    read_spef -corner $corner $build_dir/route_$corner.spef
   }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && $net ni $reroute} {
-      lappend reroute $net
+  set report $build_dir/reports/route_timing_$pass.rpt
+  report_tns -digits 3 > $report
+  report_worst_slack -max -digits 3 >> $report
+  report_worst_slack -min -digits 3 >> $report
+  set block [ord::get_db_block]
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  remove_fillers
+  repair_design -cap_margin $routed_cap_margin
+  repair_timing -setup -skip_pin_swap -setup_margin $routed_setup_margin
+  repair_hold $routed_hold_margin $routed_hold_margin
+  detailed_placement
+  set changed 0
+  set reroute {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && $net ni $reroute} {
+        lappend reroute $net
+      }
     }
   }
-}
-foreach net $reroute {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  foreach net $reroute {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  puts "ROUTE repair $pass on routed wires changed $changed cells and routes [llength $reroute] nets again"
+  global_route -verbose
+  repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 }
-puts "ROUTE repair on routed wires changed $changed cells and routes [llength $reroute] nets again"
-global_route -verbose
-repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-  -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+
+# The second pass is an ECO on the routed database. The first pass changed
+# about a thousand cells, and the reroute of their nets left an xor2 of the
+# tracker's divider driving 103 fF, so the sign-off read +0.093 ns of setup.
+repair_routed 1
+repair_routed 2
 check_antennas -report_file $build_dir/reports/route_antennas.rpt
 write_db $build_dir/route.odb
 write_def $build_dir/route.def
