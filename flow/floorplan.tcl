@@ -182,9 +182,7 @@ foreach row {1 2 3 4} {
 # settled in the east end of the upper bank channel, between the lanes and
 # the grid row, and their wires to the mouth column took the channel mouth
 # one or two tracks over its horizontal capacity once the lanes held the
-# phase banks. The region stops at the lanes' west edge: over the lanes its
-# east end met the wires between the tracker and the north-west region, and
-# global route ran one edge one track over there.
+# phase banks.
 proc add_region {name x1 y1 x2 y2} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -215,7 +213,7 @@ add_region mouths $east_region_west $row_base(1) $lane_west $bank_top
 add_region north_west $core_west [expr {$bank_top + $halo_other_side}] $lane_west $band_south
 
 set metric_row_east [expr {[tcl::mathfunc::max {*}[lmap inst $metric_memories {[$inst getBBox] xMax}]] / 1000.0}]
-add_region metric $core_west $band_south $lane_west [expr {$metric_base - $halo_pin_side}]
+add_region metric $core_west $band_south $metric_row_east [expr {$metric_base - $halo_pin_side}]
 
 set corner_west [expr {$core_east - $prediction_corner}]
 add_region tracker [expr {$metric_row_east + $halo_other_side}] $band_south $corner_west $core_top

@@ -24,12 +24,9 @@ proc stop_on_overflow {report} {
 dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# Early ending is off: with it the rounds stopped twice with one edge one
-# track over and free tracks left, at the east end of the metric band.
-set route_rounds 100
 set congestion_report $build_dir/reports/route_congestion.rpt
 file delete $congestion_report
-global_route -verbose -congestion_iterations $route_rounds -congestion_report_file $congestion_report
+global_route -verbose -congestion_report_file $congestion_report
 stop_on_overflow $congestion_report
 estimate_parasitics -global_routing
 report_tns -digits 3 > $build_dir/reports/global_route_timing.rpt
@@ -66,7 +63,7 @@ if {[file exists $congestion_report]} {
   if {$markers ne "NULL"} {
     odb::dbMarkerCategory_destroy $markers
   }
-  global_route -verbose -congestion_iterations $route_rounds -congestion_report_file $congestion_report
+  global_route -verbose -congestion_report_file $congestion_report
 }
 stop_on_overflow $congestion_report
 estimate_parasitics -global_routing
