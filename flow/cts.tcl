@@ -34,45 +34,6 @@ clock_tree_synthesis -sink_clustering_size $tree_cluster_size -sink_clustering_m
   -max_skew $tree_skew -max_slew $tree_slew -apply_ndr none -sink_clustering_buffer sg13g2_inv_2
 report_cts -out_file $build_dir/reports/cts_trees.rpt
 
-# WEAK CLOCK LEAVES
-# The tree builder took buf_1 for the leaf below each inferred gate, and its
-# six flip-flops saw up to 0.155 ns of clock slew at the typical corner on
-# the routed wires, over the 0.15 ns bar (the sign-off read 150.34 ps on 12
-# pins in run Q10). Those leaves are made buf_2. A sink-cluster inverter
-# that drives an SRAM clock pin alone carries the macro's long pin wire, and
-# the tracker memory's saw 0.179 ns behind an inv_2, so such inverters are
-# made inv_4.
-set block [ord::get_db_block]
-set strengthened 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_buf_1"} {
-    continue
-  }
-  set output [$inst findITerm X]
-  if {[$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
-    replace_cell [get_cells [$inst getName]] sg13g2_buf_2
-    incr strengthened
-  }
-}
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    foreach driver [$net getITerms] {
-      if {[$driver getIoType] eq "OUTPUT" && [[[$driver getInst] getMaster] getName] eq "sg13g2_inv_2"} {
-        replace_cell [get_cells [[$driver getInst] getName]] sg13g2_inv_4
-        incr strengthened
-      }
-    }
-  }
-}
-puts "CTS $strengthened clock leaves made buf_2 or inv_4"
-
 # SMALL CLOCK NETS
 # The tree builder can leave a clock port or gate output with a few sinks and
 # no tree. Each such net gets its own buffers, at most a cluster apiece, so

@@ -79,3 +79,45 @@ proc repair_hold {margin segment_margin} {
   repair_timing -hold -hold_margin $margin
   unset_clock_uncertainty -hold $bank_pins
 }
+
+# The tree builder takes buf_1 for the leaf below each inferred gate, and its
+# six flip-flops saw up to 0.155 ns of clock slew at the typical corner on
+# the routed wires, over the 0.15 ns bar (the sign-off read 150.34 ps on 12
+# pins in run Q10). Those leaves are made buf_2. A sink-cluster inverter
+# that drives an SRAM clock pin alone carries the macro's long pin wire, and
+# the tracker memory's saw 0.179 ns behind an inv_2, so such inverters are
+# made inv_4. Done at the tree stage, the larger cells moved the placement
+# enough for global route to run one edge over, so it is done on the routed
+# database, where the changed cells are placed and their nets routed again.
+proc strengthen_clock_leaves {} {
+  set block [ord::get_db_block]
+  set strengthened 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_1"} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {[$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+      replace_cell [get_cells [$inst getName]] sg13g2_buf_2
+      incr strengthened
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {[$driver getIoType] eq "OUTPUT" && [[[$driver getInst] getMaster] getName] eq "sg13g2_inv_2"} {
+          replace_cell [get_cells [[$driver getInst] getName]] sg13g2_inv_4
+          incr strengthened
+        }
+      }
+    }
+  }
+  puts "ROUTE $strengthened clock leaves made buf_2 or inv_4"
+}

@@ -127,6 +127,9 @@ proc repair_routed {pass} {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
   remove_fillers
+  if {$pass == 2} {
+    strengthen_clock_leaves
+  }
   repair_design -cap_margin $routed_cap_margin
   repair_timing -setup -skip_pin_swap -setup_margin $routed_setup_margin
   repair_hold $routed_hold_margin $routed_hold_margin
@@ -165,6 +168,7 @@ proc repair_routed {pass} {
 # The second pass is an ECO on the routed database. The first pass changed
 # about a thousand cells, and the reroute of their nets left an xor2 of the
 # tracker's divider driving 103 fF, so the sign-off read +0.093 ns of setup.
+# The second pass also strengthens the weak clock leaves.
 repair_routed 1
 repair_routed 2
 check_antennas -report_file $build_dir/reports/route_antennas.rpt
