@@ -281,6 +281,24 @@ def cut_statement(statement, x, y, horizontal):
             f"{layer} {width} ( {x} {y + TAP_GAP} ) ( {x} {high + width // 2} )"]
 
 
+STUB_BIN = 20000                    # bin of the index of other nets' shapes
+STUB_SPACING = 400                  # from a stub to another net's shape
+
+
+def shape_index(parent_nets):
+    """Metal2 and Metal3 rectangles of every routed net, by net and bin."""
+    index = {}
+    for name, entry in parent_nets.items():
+        for boxes in wiring_shapes(routing_of(entry)[1]):
+            for layer, x1, y1, x2, y2 in boxes:
+                if layer not in ("Metal2", "Metal3"):
+                    continue
+                for bx in range(x1 // STUB_BIN, x2 // STUB_BIN + 1):
+                    for by in range(y1 // STUB_BIN, y2 // STUB_BIN + 1):
+                        index.setdefault((layer, bx, by), []).append((name, x1, y1, x2, y2))
+    return index
+
+
 def tapped_nets(nets, parent_nets, released, places, cells):
     """Unrouted nets whose parent wiring reaches every old pin and that only
     gained pins: their taps, as (net, tap net, new pins, statement index,
@@ -290,6 +308,7 @@ def tapped_nets(nets, parent_nets, released, places, cells):
     antenna rule) where that piece has a run long enough for a cut. A net
     with no such run anywhere is routed whole."""
     taps = []
+    others = None
     for entry in nets:
         name = net_name(entry)
         header, statements = routing_of(entry)
@@ -316,7 +335,9 @@ def tapped_nets(nets, parent_nets, released, places, cells):
             # a far run once hung 940 um of new Metal3 on two gates. A stub
             # grows out of the stack's Metal3 or Metal2 pad instead, and the
             # tap lands at its end.
-            point, stub = stub_point(parent_wiring, target, piece)
+            if others is None:
+                others = shape_index(parent_nets)
+            point, stub = stub_point(parent_wiring, target, piece, name, others)
         if point is None:
             # A driver with no pad to grow from: the tap goes to the nearest
             # run, where the antenna check judges it.
@@ -330,11 +351,12 @@ def tapped_nets(nets, parent_nets, released, places, cells):
 STUB_LENGTHS = range(TAP_GAP + TAP_CLEAR + TAP_PIN, 20000, 480)
 
 
-def stub_point(statements, target, piece):
+def stub_point(statements, target, piece, name, others):
     """A tap at the end of a new run that grows out of a Metal3 pad of the
     driver's piece along the layer's direction (Metal2 if there is no Metal3
-    pad), toward the new loads. Returns the tap tuple as tap_point does and
-    the stub's statement, or (None, None)."""
+    pad), toward the new loads, clear of the net's own points and of every
+    other net's wiring on that layer. Returns the tap tuple as tap_point does
+    and the stub's statement, or (None, None)."""
     points = wiring_points(statements)
     shapes = wiring_shapes(statements)
     for layer, horizontal in (("Metal3", True), ("Metal2", False)):
@@ -351,6 +373,13 @@ def stub_point(statements, target, piece):
                     clear = all(bx2 < low_x - reach or bx1 > high_x + reach or by2 < low_y - reach or by1 > high_y + reach
                                 or (bx1 <= x0 + 100 and bx2 >= x0 - 100 and by1 <= y0 + 100 and by2 >= y0 - 100)
                                 for bx1, by1, bx2, by2 in points.get(layer, []))
+                    gap = STUB_SPACING + WIRE_WIDTH[layer] // 2
+                    for bx in range((low_x - gap) // STUB_BIN, (high_x + gap) // STUB_BIN + 1):
+                        for by in range((low_y - gap) // STUB_BIN, (high_y + gap) // STUB_BIN + 1):
+                            for other, ox1, oy1, ox2, oy2 in others.get((layer, bx, by), []):
+                                if other != name and not (ox2 < low_x - gap or ox1 > high_x + gap
+                                                          or oy2 < low_y - gap or oy1 > high_y + gap):
+                                    clear = False
                     if clear:
                         distance = abs(x - target[0]) + abs(y - target[1])
                         end = f"( {x} * )" if horizontal else f"( * {y} )"
