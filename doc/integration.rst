@@ -228,9 +228,10 @@ drop of the chip grid adds to that of the block, the block grid is designed
 for 2% from the block pins to the cells, and 1% is left for the chip grid from
 the supply to the block pins (12 mV at the nominal 1.2 V). The sign-off
 measures the block alone, with ideal supplies at its pins, on the power of
-the testbench's workload run. In release 1.3's candidate the worst drop is
-0.111% (1.336 mV) in every database (run Q8), so the chip grid may take up
-to 2.88% of the rail at the block pins and still meet the specification.
+the testbench's workload run. With the phase banks the worst drop is
+0.106% (1.277 mV) in the base and revision B (run Q10; 0.111% in run Q8),
+so the chip grid may take up to 2.89% of the rail at the block pins and
+still meet the specification.
 Revision B and the metal fixes change no supply wire.
 
 Power and rail current of each database, on the workload at the typical
@@ -244,29 +245,38 @@ analysis.
 
    * - Database
      - Release 1.2 (run Q5)
-     - Release 1.3 candidate (run Q8)
-     - Rail current, release 1.3 candidate
+     - First candidate (run Q8)
+     - Phase banks (run Q10)
+     - Rail current (run Q10)
    * - Base
      - 72.90 mW
      - 69.89 mW
-     - 58.2 mA
+     - 48.28 mW
+     - 40.2 mA
    * - Revision B
      - 72.91 mW
      - 69.89 mW
-     - 58.2 mA
+     - 48.28 mW
+     - 40.2 mA
    * - Metal fix 1 on the base
      - 72.91 mW
      - 69.89 mW
-     - 58.2 mA
+     - not yet measured
+     - 
    * - Metal fix 1 on revision B
      - 72.91 mW
      - 69.89 mW
-     - 58.2 mA
+     - not yet measured
+     - 
 
-The delivered databases are those of release 1.2 (60.8 mA). Release 1.3's
-candidate is not released: its base misses the specification's power goal
-of 65.6 mW. The power between frames, with the lane gates shut, is not
-measured.
+The metal fixes' power in run Q10 had not been measured when these notes
+were written; they add 17 spare gates to the base, so they should read
+within a few microwatts of their parent, as in run Q8. The delivered
+databases are those of release 1.2 (60.8 mA). Release 1.3 is
+not released: in run Q10 the base and revision B failed the sign-off's
+clock slew bar at the typical corner, which later commits mend but no whole
+sign-off has yet confirmed. The power between frames, with the lane gates shut,
+is not measured.
 
 Pin order
 ---------

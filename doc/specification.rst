@@ -492,8 +492,9 @@ Clock gating
 ------------
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``acq_clock_gate``. They gate
-idle lanes, the seven unread capture registers, the register file and the
-tracker. A pipeline gate stays enabled while any of its stages holds a valid
+idle lanes, the four delay-line banks of each lane (twelve gates below the
+three lane gates), the seven unread capture registers, the register file and
+the tracker. A pipeline gate stays enabled while any of its stages holds a valid
 pass tag. A gate that followed the hypothesis assignment alone would stop with
 the last samples of a grid still inside the lane, and the last records, the
 peak and the prediction would wait for the next grid. ``scan_en`` opens all
@@ -526,17 +527,16 @@ The sign-off measures the workload's power: the testbench's ``workload``
 run on the final netlist, with the extracted parasitics, at the typical
 corner (1.2 V, 25 C) and 115 MHz. Release 1.2's base drew 72.90 mW (run
 Q5). The release 1.3 target is 65.6 mW, 10% less, as a goal of the base
-configuration; the recovered base draws 69.89 mW (-4.1%, runs Q7 and Q8),
-and the goal is listed as missed in ``signoff/pending``.
+configuration. The first attempt, with inferred clock gates and a tree
+built for them, drew 69.89 mW (runs Q7 and Q8), because the lanes' delay
+lines shifted all 77 entries on every cycle of a pass and drew 34.84 mW.
+With the phase banks (Correlation delay line) only one bank in four is
+clocked, and the base drew 48.28 mW (run Q10).
 
-What limits it is the lanes. The three lanes' delay lines (77 stages of 24
-bits each) and pipelines shift on every cycle of a pass, and the lane gates
-are open in 92% of the workload's core cycles, so about 50 mW of the block's
-power (flip-flops and their clock leaves) is drawn by registers that cannot
-be gated without changing the delay lines, which are kept as they are. The
-power between frames, with the lane gates shut, is not measured by the
-sign-off and is not judged. The breakdown by unit and cell class is written
-by ``make power-breakdown``; ``runs/power_recovery.rst`` has each attempt.
+The power between frames, with the lane gates shut, is not measured by the
+sign-off and is not judged. The breakdown by unit, cell class and register
+is written by ``make power-breakdown``; ``runs/power_recovery.rst`` has
+each attempt.
 
 Floorplan
 ---------
@@ -1021,9 +1021,11 @@ Metal fix 1
    make applies to a copy, so the base and revision B still rebuild as they
    are. The layout change is one script (``eco/mf1.tcl``), run on each
    routed database, base and revision B. It finds the gates and registers
-   that it joins by query, reconnects 18 spare cells of four clusters,
-   creates 18 nets (``mf1_*``) and moves three pins. It adds, moves, resizes
-   and removes no cell. Every other wire of the parent is held as fixed
+   that it joins by their function, reconnects spare cells of four clusters
+   (18 on release 1.2's base, 17 on the bases of runs Q10 and V11, where one
+   decode is read in the polarity that needs no inverter), creates as many
+   nets (``mf1_*``) and moves three pins. It adds, moves, resizes and removes
+   no cell. Every other wire of the parent is held as fixed
    wiring, and the router lays on Metal1 to Metal3 only
    (``eco/mf1_route.tcl``, ``eco/hold_wires.py``):
 

@@ -581,3 +581,157 @@ ideal clocks before the tree. Area is the standard-cell area without fill.
      - 0, all four
      - 48,705 cells, 55.936%, 33 clusters; 69.891 mW
      - power_recovery
+   * - V1 phase banks, first layout
+     - 9556344
+     - 3
+     - global route, stopped: 8 gcell edges over at the upper channel's east end; 5,305 hold cells on the segment hops; metal fix 1's searches by cell type failed
+     - +0.108 into stage 8 after the tree (placement wires)
+     - 
+     - 
+     - 8 edges
+     - 
+     - 
+     - power_recovery
+   * - V2 eight select copies, split hold margin
+     - 66cbea6
+     - 3
+     - global route, stopped: 16 edges one or two tracks over at the same channel end
+     - +0.262 (core_clk after the tree)
+     - 0
+     - 
+     - 16 edges
+     - 
+     - 701 hold cells
+     - power_recovery
+   * - V3 segment stitching, channel-end adjustment
+     - ccbcffa
+     - 3
+     - global route, stopped: 129 edges over, the region adjustment cut the channel ends' capacity; taken back
+     - 
+     - 
+     - 
+     - 129 edges
+     - 
+     - 
+     - power_recovery
+   * - V4 metric unit in its band
+     - 13485ce
+     - 3
+     - GDS; ``signoff run --only power`` 48.285 mW; metal fix 1 on the base stopped on an antenna ratio (drop_count[13]), passed with the stub tap (55f7ab4); revision B stopped on 18 port buffers sized into delay cells
+     - +0.293 (flow, slow)
+     - 0
+     - +0.064 (flow, fast); stream input +0.093
+     - 0
+     - 
+     - 55.718%
+     - power_recovery
+   * - V5, V6 hold margin 0.1 ns but on the segments; port buffers held
+     - 371a333, 1a2d206
+     - 3
+     - V5: revision B stopped again (port buffers sized before detailed routing); V6: global route after repair left one edge one track over in the metric band
+     - 
+     - 
+     - 
+     - 1 edge (V6)
+     - 
+     - 
+     - power_recovery
+   * - V7 whole global route again after repair
+     - 9ff2aa2
+     - 3
+     - GDS of all four; revision B 0 added, 66 moved; metal fix 1 on both, its equivalence with the patched RTL's synthesis passed on the base
+     - +0.299 (flow, slow)
+     - 0
+     - +0.064 (flow, fast)
+     - 0
+     - 
+     - 55.702%, 1,570 hold cells
+     - power_recovery
+   * - LE1 lane sequential equivalence
+     - 6d5278f
+     - 3
+     - ``make lane-equivalence`` proved in 151 s; its three bad cases fail (failed step, counterexamples from reset)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power_recovery
+   * - Q10a four databases, phase banks
+     - 649ee56 (clean clone)
+     - 3
+     - stopped in the sign-off: the electrical check of the base and revision B failed on ``port_buffers`` (smp_rst_n met the synchronizer's clears with no buffer)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - power_recovery
+   * - V8 the layout of Q10, built beside it
+     - 350b3a6
+     - 3
+     - GDS of all four; sign-off electrical and slack checks pass, setup +0.093 ns (under the plan's +0.10 ns) into the tracker's divider
+     - +0.093 (sign-off)
+     - 0
+     - +0.063 (sign-off)
+     - 0
+     - 
+     - 
+     - power_recovery
+   * - V9 second repair pass on the routed wires (ECO)
+     - 0dd2498
+     - 3
+     - GDS of all four; revision B 0 added, 66 moved; sign-off slack check +0.170 ns setup; the flow's clock report read 0.179 ns of clock slew at the typical corner on the tracker memory
+     - +0.170 (sign-off)
+     - 0
+     - +0.063 (sign-off)
+     - 0
+     - 
+     - 55.716%, 1,555 hold cells
+     - power_recovery
+   * - V10 clock leaves strengthened at the tree stage
+     - 2313420 and its parents
+     - 3
+     - global route, stopped: one edge one track over at the east end of the metric band; with 100 rounds the same, and with the metric region ended at the lanes the edge moved to its new east end; all three taken back
+     - 
+     - 
+     - 
+     - 1 edge
+     - 
+     - 
+     - power_recovery
+   * - V11 second repair pass with stronger clock leaves
+     - 6bb4853
+     - 3
+     - GDS of all four; sign-off clocks, slack and electrical checks of the base pass (clock slew 104.6 ps at the typical corner)
+     - +0.153 (sign-off)
+     - 0
+     - +0.063 (sign-off)
+     - 0
+     - 
+     - 
+     - power_recovery
+   * - Q10 four databases, phase banks
+     - 350b3a6 (clean clone)
+     - 3
+     - GDS of all four; base SIGNOFF FAIL (clocks: 150.34 ps of clock slew at the typical corner on 12 pins; a stale pending row), revision B SIGNOFF FAIL (clocks); both metal fixes fail frozen (drop_count[8] rerouted whole) and clocks; every other check of the base and revision B passed; 48.280 mW
+     - +0.093 (sign-off)
+     - 0
+     - +0.063 (sign-off)
+     - 0
+     - 0
+     - 54,337 cells, 55.713%
+     - power_recovery
+   * - V12 metal fix 1 on V11 with clear stubs
+     - d938b59
+     - 3
+     - both metal fixes routed in one round with no net released; Metal1 to Metal3, Via1 and Via2 changed only; both equivalence proofs pass; sign-off frozen check of metal fix 1 on the base passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 17 spare cells each
+     - power_recovery

@@ -650,3 +650,210 @@ The ``figures:`` line of each of the four sign-off logs equals Q8's, the
 breakdown, now with its table by register, is byte for byte
 ``runs/power_breakdown_q8.txt``. Every figure of the before and after table
 above therefore stands for Q9 as well.
+Phase banks: the second attempt
+-------------------------------
+
+Line aimed at: the lanes' delay lines, 34.842 mW of Q8's 69.891 mW, in the
+table by register of ``runs/power_breakdown_q8.txt``. Change: each lane's
+line becomes the newest register and four clock-gated phase banks of 19
+entries (specification, Correlation delay line), at the same 1,848
+flip-flops a lane. The RTL change is in ``rtl/acq_lane.sv`` and the lane
+gains the input ``scan_en``; the testbench and its case folders are
+unchanged.
+
+Stage 8 before the change. ``scripts/stage8_paths.tcl`` read Q8's base
+with the sign-off's slow parasitics: 192 stage 8 endpoints, worst setup
+slack +1.482 ns, from ``g_lane[1].u_lane.symbol_i[0][1]`` to
+``g_lane[1].u_lane.word_i_s8[15]``. That is above the 1.3 ns at which the
+plan asks for registered select lines, but the select registers were made
+copies of the bank enables anyway, so that no decode stands before the
+select.
+
+Runs, each a base layout in a build folder of its own:
+
+* V1 (four select copies, hold margin 0.1 ns everywhere) was stopped at
+  global route with 8 gcell edges over at the east end of the upper bank
+  channel. Hold repair after the tree added 5,305 hold cells, almost all
+  on the segments' direct Q-to-D hops, which met hold at +0.029 ns or more
+  with no repair (a probe that took the hold cells out again). Stage 8 was
+  at +0.108 ns after the tree: a select copy with 114 loads sat behind a
+  chain of seven buf_1 (2.0 ns). Metal fix 1's searches by cell type
+  failed on its synthesis: ``axil_rdata[8]`` was driven by a nand2.
+* V2 (eight select copies, 0.06 ns margin on register hops and 0.1 ns on
+  SRAM inputs) took 701 hold cells and reached 55.9% after the tree; global
+  route ended with 16 edges one or two tracks over in one gcell column of
+  the same channel end. The metric unit's stage 12 registers (80) and
+  their logic sat in that channel end and sent about 250 nets across it.
+  The searches by cell type failed again (no nand3 from ``skid_valid``
+  into the count alone); the searches by function passed.
+* V3 added the segment stitching and a region adjustment of the channel
+  ends, which cut their capacity to 2 to 6 tracks instead of raising it:
+  129 edges over. Taken back.
+* V4 holds the metric unit in its band under the grid row. Global route
+  had no overflow, the routed utilization was 55.718%, and
+  ``signoff run --only power`` read 48.285 mW. Metal fix 1 on the base
+  then broke the antenna rule on ``drop_count[13]``: its flip-flop leaves
+  Metal4 straight from its pin, so the tap went to a Metal3 run 1,120 um
+  away (ratio 282 against 200). The tap now grows a Metal3 stub out of the
+  driver's via stack, and metal fix 1 on the base then passed. Revision B
+  stopped because 18 prediction port buffers had been sized into delay
+  cells, and the stream input's hold was +0.093 ns.
+* V5 restored the 0.1 ns hold margin on every path but the segment hops;
+  the sizing before detailed routing still made port buffers delay cells.
+  V6 holds the port buffers themselves from the tree on; its incremental
+  global route after repair left one edge one track over in the metric
+  band. V7 routes the whole design again in that case: global route ended
+  with no overflow, revision B moved 66 cells and added none, metal fix 1
+  was made on both databases and proved equal to the patched RTL's
+  synthesis on the base, the routed utilization was 55.702% with 1,570
+  hold cells, and the port paths' hold at the fast corner was +0.138 ns or
+  more.
+* Q10a, ``make signoff`` on a clean clone of 649ee56 (the design of V7),
+  was stopped during the sign-off after its first results: the
+  electrical check of the base and of revision B failed on
+  ``port_buffers``, since ``smp_rst_n`` met the reset synchronizer's clears
+  with no buffer between. A repair after the tree had taken out the
+  buffer behind the pin. The flow now holds the net between every port
+  and its buffer from the tree on (350b3a6), and Q10 is the run of record
+  of that commit.
+* V8 is the same layout as Q10, built beside it: the sign-off's slack
+  check read +0.093 ns of setup, 7 ps under the plan's +0.10 ns, on a path
+  from ``u_sequencer.grid_first[1]`` into the tracker's divider
+  (``u_tracker.dividend[31]``), where an xor2_1 drove 103 fF with a 1.33 ns
+  slew and took 1.09 ns. The first repair on the routed wires changes about
+  a thousand cells, and the reroute of their nets had lengthened that one.
+  The flow's own report after the views, at nominal capacitance, read
+  +0.274 ns and did not show it.
+* V9 (0dd2498) repairs on the routed wires in two passes, the second an ECO
+  on the routed database (30 cells changed and 62 nets rerouted). Its
+  sign-off slack check read +0.170 ns of setup and +0.063 ns of hold; the
+  routed utilization was 55.716% with 1,555 hold cells, and revision B
+  again added no cell and moved 66. V9 has no whole sign-off.
+
+Sequential equivalence (run LE1). ``make lane-equivalence`` proves the
+lane equal to release 1.2's lane at the lane's ports in every cycle from
+reset, by 1-induction with the mapping from banks to old entries as the
+invariant (``tests/cases/lane_equivalence/README.rst``). It passed in 151 s
+on 6d5278f. Its bad cases fail as they should: with the enables loading
+the present phase decode (L4) the inductive step fails in 9 s and a run of
+four cycles from reset finds a counterexample in step 1, and a clock gate
+whose latch is open while the clock is high fails the gate lemma. The
+miter first named four of the eight select copies, and the proof passed
+then too, possibly because the model merges registers with equal inputs;
+that was not checked. The miter now names all eight, and LE1 is that run.
+
+
+Run Q10: whole sign-off of 350b3a6
+----------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 350b3a6, placed
+beside the project so that the lock check ran, from 05:26. The base's
+``final.def`` is byte for byte V8's (sha256 00629f2172c356bd...), so the
+figures of V8's partial runs hold for Q10. The sign-off of the base and of
+revision B:
+
+::
+
+   FAIL  clocks       20 of 22 items passed
+           fail slew/func/typ_1p20V_25C: 150.34 ps (at most 150), g_lane[0].u_lane.phase_next[15]$_DFFE_PP0P_/CLK; 12 of 10333 pins over
+   FAIL  goals        4 of 5 items passed
+           fail pending/power_mw: nothing fails under the pending row hematite_acq:goals:power_mw: remove the row
+   SIGNOFF FAIL hematite_acq (not signed off): 27 passed; failed: clocks, goals
+   SIGNOFF FAIL hematite_acq_eco (not signed off): 29 passed; failed: clocks
+
+Every other check passed on both, DRC, LVS, equivalence, the rtl and
+gate-level simulations and the mutants among them. The pending row went in
+566b976. Metal fix 1 on the base and on revision B failed the frozen check
+and, with the same tree, the clocks check:
+
+::
+
+   FAIL  frozen       11 of 15 items passed
+           fail layer/Via3: 1 changes: u_tracker.drop_count[8] (Via3_XY gone from 2091.36 1445.64)
+           fail layer/Via4: 1 changes: u_tracker.drop_count[8] (Via4_YX gone from 2091.36 1446.06)
+
+The stub tap of ``drop_count[8]`` met another net's wire, the router
+reported the tap in violation, and the route step sent the net to a whole
+route on Metal1 to Metal3, which took away its vias up to Metal5. The
+remaining checks of the two metal fixes and the project's scripts after the
+sign-off had not ended when this record was written.
+
+Power before (Q8) and after (Q10), base, from the sign-off's power check
+and ``runs/power_breakdown_q10.txt``:
+
+==========================================  ==========  ==========
+figure                                      Q8          Q10
+==========================================  ==========  ==========
+power, mW                                   69.891      48.280
+switching, internal, leakage, mW            17.752,     15.904,
+                                            52.123,     32.360,
+                                            0.016       0.016
+clock network, mW                           11.500      8.051
+sequential, combinational, macro, mW        48.295,     26.467,
+                                            9.150,      12.796,
+                                            0.945       0.965
+workload energy, nJ                         173,799     120,059
+delay line flip-flops, mW                   34.842      12.158
+flip-flops in all, mW                       48.30       26.47
+clock buffers and inverters, mW             11.107      7.613
+setup func, shift (slow), ns                +0.474,     +0.093,
+                                            +4.472      +4.096
+hold (fast), ns                             +0.097      +0.063
+insertion, skew, port skew, ns              1.810,      2.332,
+                                            0.219,      0.315,
+                                            0.142       0.153
+routed utilization                          55.936%     55.713%
+placed cells                                48,705      54,337
+IR drop                                     0.111%      0.106%
+==========================================  ==========  ==========
+
+The delay line of Q10 is the 5,472 bank flip-flops (11.67 mW) and the 72
+newest-register flip-flops (0.49 mW). The tap select adds its 96 select
+registers (0.78 mW), 890 select buffers and inverters and 1,368 AND-OR
+terms, which synthesis names ``_N_`` so that the breakdown counts them in
+other logic (10.22 mW in all, against 8.23 mW in Q8). The line and its
+select come to about 14 mW, near the plan's 15 mW, and the base to 48.28 mW
+against the plan's estimate of about 50 mW. Revision B reads 48.281 mW.
+
+Area account of the base (Q10 against Q8, routed-area script and the final
+netlist): 5,184 plain flip-flops in the segments, 890 select buffers and
+inverters, twelve bank gates, 1,570 hold cells of 15,259 um2 in V7's
+layout (159 in Q8), and a routed utilization of 55.713%.
+
+Run V11: the mends on the base
+------------------------------
+
+V11 is the base of 6bb4853 built in the layout folder of V7 to V10: the
+second repair pass on the routed wires (the ECO of V9) also makes the leaf
+buf_1 of the clock tree buf_2 and the inverter alone before an SRAM clock
+pin inv_4 (98 cells). Made at the tree stage instead (V10), the larger
+cells moved the placement enough for the first global route to run one
+edge one track over at the east end of the metric band, and neither 100
+router rounds nor a metric region ending at the lanes cleared it; all three
+were taken back. The second pass changed 133 cells and routed 247 nets
+again. ``signoff run --only clocks,slack,electrical`` on V11's base:
+
+::
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       22 of 22 items passed
+   figures: period_ns=8.696 setup_slack_ns=0.1531 hold_slack_ns=0.062649
+
+The slowest clock pin reads 104.6 ps at the typical corner (150.34 ps in
+Q10), the skew 0.314 ns and the insertion 2.336 ns. The project's clock
+report on V11 passes at all three corners (slowest pin 0.111 ns at the
+typical corner, with the SRAM pins). Revision B and metal fix 1 were made
+again on V11 by ``make mf1``; they have no sign-off run, nor has V11's
+power been measured.
+
+Run V12: metal fix 1 on V11
+---------------------------
+
+V12 makes metal fix 1 again on V11's base and revision B with d938b59,
+whose stubs keep clear of every other net's Metal2 and Metal3 wiring.
+Both routes ended in their first round with no net released, the
+changed-layers report names Metal1 to Metal3, Via1 and Via2 only on both,
+17 spare cells were used on each, both equivalence proofs with the patched
+RTL's synthesis passed, and the sign-off's frozen check of metal fix 1 on
+the base passed 15 of 15 items. No other sign-off check was run on V12.

@@ -10,49 +10,95 @@ per beam and slot to predict the next burst. It is one flat block,
 
 <img src="doc/layout.png" width="480" alt="Routed base layout">
 
-The picture is the routed base layout of release 1.3's candidate (run Q8,
-commit a6b4a3f): the buffer bank in the west with its two channels, the
-grid-metric row on the north edge, the tracker memory on the south edge, the
-lanes in stripes in the east region and the register block, writer and
-sequencer in the north-west. `doc/gates.png` marks the 187 clock gates
-(yellow) and the 33 spare clusters (green) of the same database.
+The picture is the routed base layout of run Q10 (commit 350b3a6): the
+buffer bank in the west with its two channels, the grid-metric row on the
+north edge, the tracker memory on the south edge, the lanes in stripes in
+the east region and the register block, writer and sequencer in the
+north-west, with the metric unit in its band under the grid row.
+`doc/gates.png` marks the clock gates of the same database: the 187 inferred
+and RTL gates (yellow), the twelve delay-line bank gates (blue) and the 33
+spare clusters (green).
 
-## Release 1.3: power recovery (candidate, not released)
+## Release 1.3: power recovery (not released)
 
 Release 1.3 lowers the block's power at the same function, period, outline,
-lanes, SRAMs and spare clusters. Synthesis adds 168 clock gates (each with
-`SCE` on `scan_en`) to 929 enabled register bits of the lanes, the metric
-unit and the sequencer; the gated synthesis only lends its gates and enable
-logic to the plain one, so metal fix 1 runs unchanged. The clock tree drives
-its sink clusters with inverters, ties are shared, chains are ordered by
-gated bank, and repair works on the extracted routes. The RTL is that of
-release 1.2.
+lanes, SRAMs and spare clusters. The first attempt (inferred clock gates, a
+tree built for them, shared ties, repair on the extracted routes) took the
+base from 72.90 to 69.89 mW (runs Q8 and Q9), short of the 65.6 mW goal,
+because each lane's correlation delay line shifted all 77 entries on every
+cycle of a pass and drew 34.84 mW of it (run Q8's breakdown by register).
 
-Run Q8 (`make signoff` on a clean clone of a6b4a3f, whose design files are
-those of b24ede3) rebuilt the four databases and gave SIGNOFF PASS for
-`hematite_acq_eco`, `hematite_acq_mf1` and `hematite_acq_eco_mf1` and
-SIGNOFF OPEN for `hematite_acq`. The one open item of the base is its power
-goal: 69.89 mW against 65.6 mW (72.90 mW in release 1.2, -4.1%), listed in
-`signoff/pending` after three attempts. Every project script of `make
-signoff` passed, and the lock check passed. The lanes' delay lines alone
-draw 34.84 mW in their 5,544 flip-flops, and the rest of the lanes 8.99 mW
-(run Q8, `runs/power_breakdown_q8.txt`). Both load in every cycle of a pass
-and are kept as they are, so the 4.29 mW still missing would be 16.5% of
-all the rest of the block, which the attempts could not give
-(`runs/power_recovery.rst`).
+The second attempt rebuilds the line in `rtl/acq_lane.sv` as a newest
+register and four phase banks of 19 entries, each behind its own clock
+gate, since stage 8 reads only the samples of one phase in any cycle
+(specification, Correlation delay line). The flip-flop count per lane is
+unchanged. The inner entries of each bank are plain flip-flops with reset,
+as shift-register segments of the scan chains, which pays for the tap
+select's area. `make lane-equivalence` proves the new lane equal to release
+1.2's lane at its ports in every cycle from reset, by induction on the
+mapping from banks to old entries (run LE1). Metal fix 1 now finds its two
+cones by function, because every new synthesis maps the tracker and
+register block anew (review item L1).
 
-Run Q9, the same `make signoff` on a clean clone of 4650c77 (which adds the
-breakdown's table by register), gave the same verdicts, and four DEFs and
-sign-off figures byte for byte equal to Q8's (`runs/power_recovery.rst`).
+Run Q10 (`make signoff SIGNOFF_FLAGS=--record` on a clean clone of
+350b3a6, from 05:26) rebuilt the four databases. The base draws 48.28 mW
+on the workload (switching 15.90, internal 32.36, clock network 8.05 mW;
+72.90 mW in release 1.2 and 69.89 mW in Q8), far under the 65.6 mW goal,
+and its workload energy is 120,059 nJ. The delay-line banks draw 11.67 mW
+in their 5,472 flip-flops, against 34.84 mW for the old lines
+(`runs/power_breakdown_q10.txt`). The base and revision B are not signed
+off: both gave SIGNOFF FAIL, on the clocks check alone besides the base's
+stale pending row (removed in 566b976). Twelve clock pins behind the leaf
+buf_1 of inferred gates saw 150.34 ps of slew at the typical corner, over
+the 150 ps bar. Every other check passed, among them DRC, LVS, equivalence,
+the rtl and gate-level simulations, the mutants, IR drop (0.106%) and the
+routed utilization (55.713%). The setup slack, +0.093 ns, is also 7 ps
+under the plan's +0.10 ns. Metal fix 1 on both databases failed the
+frozen check: one tap on `drop_count[8]` met a neighbour, and the net was
+routed again whole, so its Via3 and Via4 went. Both also failed the
+clocks check, with the same tree.
 
-Run RL5 (`make release` on 0e02078 with Q8's databases) gives SIGNOFF PASS
-with `--release` for revision B and both metal fixes, and SIGNOFF FAIL for
-the base, whose one failed check is that goal (`runs/release.rst`). Release
-1.3 is therefore not made, and release 1.2 (a9b3703) below stays the
-delivered release. Two clean rebuilds of a9b3703 (runs B13 and B14) give the
-same four DEFs byte for byte; their hashes are in `runs/power_recovery.rst`.
+Later commits mend these misses, and are shown so far only by partial
+runs (run V11, `runs/power_recovery.rst`):
+a second repair pass on the routed wires, an ECO on the routed database,
+takes setup to +0.153 ns, and the weak clock leaves are made buf_2 or inv_4
+there, which takes the slowest clock pin to 104.6 ps at the typical corner;
+the sign-off's clocks, slack and electrical checks pass on that base
+(6bb4853). A metal fix stub now keeps clear of other nets' wiring (d938b59), and
+metal fix 1 made again on V11 changes only Metal1 to Metal3, Via1 and Via2,
+passes the frozen check on the base and proves equal to the patched RTL's
+synthesis on both databases (run V12). A whole `make signoff` of the latest commit
+has not been run.
 
-## Targets and results, release 1.3 candidate
+Release 1.3 is therefore not made, and release 1.2 (a9b3703) below stays
+the delivered release. `make release` was not run on the second attempt.
+
+## Targets and results, second attempt (run Q10)
+
+Figures of the base and revision B from the sign-off of run Q10 (commit
+350b3a6), and from the project's scripts in the same run where marked.
+Metal fix 1's sign-off of this run is described above.
+
+| Target | Specification or plan | Base | Revision B |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | FAIL: clocks (typical clock slew), stale pending row | FAIL: clocks (typical clock slew) |
+| Power (workload, typical) | goal 65.6 mW or less on the base | 48.280 mW (69.891 in Q8, 72.904 in release 1.2) | 48.281 mW |
+| Switching, internal, leakage | | 15.904, 32.360, 0.016 mW | 15.906, 32.360, 0.016 mW |
+| Clock network, sequential, combinational, macro | | 8.051, 26.467, 12.796, 0.965 mW | 8.052, 26.467, 12.796, 0.965 mW |
+| Workload energy | | 120,059 nJ (173,799 in Q8) | 120,061 nJ |
+| Delay lines (banks and newest register) | | 12.16 mW (34.84 mW in Q8) | |
+| Setup, func and shift, slow | +0.10 ns or more (plan) | +0.093 ns, +4.096 ns | +0.093 ns, +4.096 ns |
+| Hold, every mode, fast | +0.05 ns or more (plan) | +0.063 ns | +0.063 ns |
+| Clock insertion, skew, port skew | 3.0 ns, 0.6 ns | 2.332 ns, 0.315 ns, 0.153 ns | same tree |
+| Clock pin slew, typical | 150 ps or less | 150.34 ps on 12 pins (fail) | same |
+| Static IR drop | 3% (2% in the block) | 0.106% (1.277 mV) | same |
+| Utilization | 56% or less, routed | 55.713% | 55.713% |
+| Placed cells | about 31,000 (plan) | 54,337 (44,199 synthesized) | 54,337 |
+| Flip-flops | | 5,149 scan, 5,184 plain in 288 segments | same |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.80% lines, 99.49% branches; 26 of 30, 20 of 20 | same RTL |
+| DRC, LVS | no marker | 0, pass | 0, pass |
+
+## Targets and results, release 1.3's first candidate (run Q8)
 
 Figures come from run Q8 (commit a6b4a3f, a clean clone) unless a row says
 otherwise; release 1.2's figures are in `runs/release.rst` and the before
@@ -200,14 +246,26 @@ Closed:
   RL1 on 378ff52.
 - Timing exceptions listed with their reasons and endpoint counts in the
   specification, Sign-off.
+- The lanes' delay lines as a newest register and four clock-gated phase
+  banks (`rtl/acq_lane.sv`), proved equal to release 1.2's lane at its
+  ports by `make lane-equivalence` (run LE1, in CI), with the inner bank
+  entries as plain flip-flops in shift-register segments of the chains
+  (swap, stitcher, floorplan check and scan shift, in CI), and review items
+  L1 to L4 in `doc/design_review.rst`.
+- The power goal: 48.28 mW on the base against 65.6 mW (run Q10).
+- Metal fix 1's cones found by function on every synthesis, with a dry run
+  and two broken netlists in CI, and its taps grown out of a driver's via
+  stack where the driver's wiring leaves Metal3 at once (15 tap cases).
 
 Open:
 
-- The base's power goal of release 1.3: 69.89 mW against 65.6 mW
-  (`signoff/pending`); the base is SIGNOFF OPEN, and its release bars fail
-  on that goal alone (run RL5), so release 1.3 is not made. The goal is out
-  of reach while the lanes are held as they are: the delay lines draw half
-  of the block's power (run Q8's breakdown by register).
+- A whole sign-off of the latest commit. In run Q10 (350b3a6) the base and
+  revision B failed the clocks check on the typical clock slew (150.34 ps
+  on 12 pins, bar 150 ps), and setup was +0.093 ns against the plan's
+  +0.10 ns. The mends (a second repair pass on the routed wires, and
+  stronger clock leaves) are shown on the base by partial sign-off runs
+  only (run V11). Release 1.3 is therefore not made, and `make release`
+  and `make handoff` were not run on it.
 - The capture writer's 690 enabled bits (1.14 mW) get no clock gate from
   synthesis while the test-mode bypass multiplexer of the `smp_clk` reset
   synchronizer stands before their clear (run S3). Attempt W12 took the
@@ -218,9 +276,12 @@ Open:
   kind of multiplexer was not found.
 - Mutant survivors 1, 9, 11 and 26 have no test, because no port can see
   them (`runs/mutants.rst`); the patched RTL of metal fix 1 leaves the same
-  four.
-- The placed size is 48,705 cells, 396 of them spares, against the plan's
-  "about 31,000"; no LANES value reaches it without cutting function.
+  four. With the phase banks the draw numbers them 2, 8, 11 and 28, the same
+  four mutations, and none lies in the new lane logic (CI on f4281d3).
+- The placed size is 54,337 cells (run Q10; 48,705 in Q8), 396 of them
+  spares, against the plan's "about 31,000"; the tap select adds 1,368
+  AND-OR terms and 890 select buffers and inverters. No LANES value reaches
+  the plan without cutting function.
 
 Not run or not judged by any run:
 
@@ -229,8 +290,9 @@ Not run or not judged by any run:
   the workload only.
 - The drop of the chip grid above the block (the sign-off holds the supply
   pins ideal), and glitch power.
-- 350 of 34,166 compare points of the sign-off's rtl check rest on 20,000
-  random cycles rather than a proof (the lanes' squarer and adder registers).
+- 347 of 34,760 compare points of the sign-off's rtl check rest on 20,000
+  random cycles rather than a proof (the lanes' squarer and adder
+  registers, run Q10).
 - The inside of the SRAM macros, which the kit gives as abstracts.
 - The shift mode was timed but not searched for crossings.
 - The view writer leaves out path exceptions with `-to`, which can only make
@@ -253,14 +315,16 @@ Not run or not judged by any run:
 
 The test command is `make check`; CI runs it through `.ci/run`. It runs the
 sign-off command's lock, design, bench, coverage and mutants checks, then
-synthesis and placement, both equivalence proofs, the early sign-off on the
-placed DEF, the floorplan check with its bad cases, the tracker
-saturation simulation on the patched and on the base tracker, the tap
-cases of the metal fix route, and the good and bad cases of the power
-breakdown, the clock-gate merge and the worst-path excerpts, and ends with
-a `N passed, N failed` line of 13 steps. It passed 13 of 13 in 516 s on
-a clean clone of d8fa3bf with an empty HOME (and in 637 s on 4650c77 while
-run Q9 shared the machine); later commits change only the README.
+synthesis and placement, metal fix 1's cone searches on the synthesized
+netlist with their broken netlists, the lane's sequential equivalence proof
+with its bad cases, both equivalence proofs, the early sign-off on the
+placed DEF, the floorplan check with its bad cases, the tracker saturation
+simulation on the patched and on the base tracker, the tap cases of the
+metal fix route, and the good and bad cases of the power breakdown, the
+clock-gate merge and the worst-path excerpts, and ends with a
+`N passed, N failed` line of 17 steps. It passed 17 of 17 in 1,048 s on a
+clean clone of f4281d3 with an empty HOME, while run Q10 and a layout run
+shared the machine; @CILATEST@
 The revision B and metal fix checks need the routed base, so they run in
 `make signoff`.
 
@@ -271,6 +335,8 @@ The revision B and metal fix checks need the routed base, so they run in
 | `make eco` | revision B from the base's final database |
 | `make mf1` | metal fix 1 on the base and on revision B; `make mf1-src` and `make mf1-synth` give the patched sources and their synthesis |
 | `make mf1-saturation`, `make mf1-saturation-unpatched` | the tracker alone to 65,535 drops, on the patched tracker and on the base one, which must fail |
+| `make lane-equivalence`, `make lane-equivalence-cases` | the sequential proof of the lane against release 1.2's lane, and its three bad cases, which must fail |
+| `make mf1-dry-run`, `make mf1-cones-cases` | metal fix 1's cone searches on the synthesized netlist and the fix on a copy of the placed database, and two broken netlists that must stop the searches |
 | `make check-taps` | the hold, splice and release steps of the metal fix route on a small layout of its own (`tests/cases/taps/`) |
 | `make handoff` | one folder per database with GDS, LEF, netlist, SDC, pin order, and per corner the sign-off's SPEF, a Liberty view written on it, and the sign-off's timing and IR reports |
 | `make exception-endpoints` | every endpoint behind the reset and crossing exceptions of both modes, by pin and register group |
