@@ -270,8 +270,7 @@ analysis.
      - 
 
 The metal fixes' power in run Q10 had not been measured when these notes
-were written; they add 17 spare gates to the base, so they should read
-within a few microwatts of their parent, as in run Q8. The delivered
+were written. In run Q8 each read within 0.002 mW of its parent. The delivered
 databases are those of release 1.2 (60.8 mA). Release 1.3 is
 not released: in run Q10 the base and revision B failed the sign-off's
 clock slew bar at the typical corner, which later commits mend but no whole

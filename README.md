@@ -15,9 +15,10 @@ buffer bank in the west with its two channels, the grid-metric row on the
 north edge, the tracker memory on the south edge, the lanes in stripes in
 the east region and the register block, writer and sequencer in the
 north-west, with the metric unit in its band under the grid row.
-`doc/gates.png` marks the clock gates of the same database: the 187 inferred
-and RTL gates (yellow), the twelve delay-line bank gates (blue) and the 33
-spare clusters (green).
+`doc/gates.png` marks the 199 clock gates (yellow) and the 33 spare clusters
+(green) of the same database. The twelve delay-line bank gates have a
+highlight of their own, which at this scale is hard to tell from the
+others; `scripts/gates_picture.tcl` counts them.
 
 ## Release 1.3: power recovery (not released)
 
