@@ -357,6 +357,8 @@ inputs changes.
 - The team's synthesis, layout, simulation and equivalence tools; their
   versions, and which one runs each step, are in `tools/README.rst`.
 - OpenROAD for pictures, KLayout for the GDS merge, Verilator, Python 3.
+- Yosys with its SystemVerilog reader, SymbiYosys and Yices for the lane's
+  sequential equivalence proof.
 - The IHP SG13G2 kit at `$PDK_ROOT/ihp-sg13g2`.
 
 ## Layout of the repository
