@@ -325,7 +325,8 @@ metal fix route, and the good and bad cases of the power breakdown, the
 clock-gate merge and the worst-path excerpts, and ends with a
 `N passed, N failed` line of 17 steps. It passed 17 of 17 in 1,048 s on a
 clean clone of f4281d3 with an empty HOME, while run Q10 and a layout run
-shared the machine; @CILATEST@
+shared the machine, and 17 of 17 in 879 s on ebf5815 while run Q10
+shared it; the commits after ebf5815 change only the README.
 The revision B and metal fix checks need the routed base, so they run in
 `make signoff`.
 
