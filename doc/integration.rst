@@ -261,21 +261,21 @@ analysis.
    * - Metal fix 1 on the base
      - 72.91 mW
      - 69.89 mW
-     - not yet measured
-     - 
+     - 48.28 mW
+     - 40.2 mA
    * - Metal fix 1 on revision B
      - 72.91 mW
      - 69.89 mW
-     - not yet measured
-     - 
+     - 48.28 mW
+     - 40.2 mA
 
-The metal fixes' power in run Q10 had not been measured when these notes
-were written. In run Q8 each read within 0.002 mW of its parent. The delivered
-databases are those of release 1.2 (60.8 mA). Release 1.3 is
-not released: in run Q10 the base and revision B failed the sign-off's
-clock slew bar at the typical corner, which later commits mend but no whole
-sign-off has yet confirmed. The power between frames, with the lane gates shut,
-is not measured.
+The metal fixes' figures are the sums of the sign-off's power tables of run
+Q10 (48.281 and 48.282 mW); that run's whole sign-off of the metal fixes had
+not ended when these notes were written. The delivered databases are those
+of release 1.2 (60.8 mA). Release 1.3 is not released: in run Q10 all four
+databases failed the sign-off's clock slew bar at the typical corner, which
+later commits mend but no whole sign-off has yet confirmed. The power
+between frames, with the lane gates shut, is not measured.
 
 Pin order
 ---------

@@ -774,9 +774,11 @@ and, with the same tree, the clocks check:
 
 The stub tap of ``drop_count[8]`` met another net's wire, the router
 reported the tap in violation, and the route step sent the net to a whole
-route on Metal1 to Metal3, which took away its vias up to Metal5. The
-remaining checks of the two metal fixes and the project's scripts after the
-sign-off had not ended when this record was written.
+route on Metal1 to Metal3, which took away its vias up to Metal5. Their
+power check passed; the sums of their power tables read 48.281 mW (metal
+fix 1 on the base) and 48.282 mW (on revision B). Their mutants and DRC
+checks and the project's scripts after the sign-off had not ended when
+this record was written.
 
 Power before (Q8) and after (Q10), base, from the sign-off's power check
 and ``runs/power_breakdown_q10.txt``:
