@@ -1,65 +1,65 @@
 name,figure,value
 hematite_acq,bench_grid_cycles,65566
 hematite_acq,bench_lanes,3
-hematite_acq,cell_area_um2,1.00333e+06
+hematite_acq,cell_area_um2,993250
 hematite_acq,core_area_um2,4.68496e+06
 hematite_acq,die_area_um2,4.78199e+06
-hematite_acq,excepted_endpoints,21176
+hematite_acq,excepted_endpoints,21404
 hematite_acq,exceptions,18
-hematite_acq,hold_slack_ns,0.096734
+hematite_acq,hold_slack_ns,0.062649
 hematite_acq,hypotheses_per_lane_cycle,0.999542
 hematite_acq,max_delays_ns,28.696
 hematite_acq,period_ns,8.696
-hematite_acq,power_mw,69.8907
-hematite_acq,setup_slack_ns,0.474361
-hematite_acq,synth_cells,39446
-hematite_acq,timed_endpoints,63269
-hematite_acq,wire_length_um,3.21483e+06
+hematite_acq,power_mw,48.3561
+hematite_acq,setup_slack_ns,0.153099
+hematite_acq,synth_cells,44199
+hematite_acq,timed_endpoints,53609
+hematite_acq,wire_length_um,3.39545e+06
 hematite_acq_eco,bench_grid_cycles,65566
 hematite_acq_eco,bench_lanes,3
-hematite_acq_eco,cell_area_um2,1.00333e+06
+hematite_acq_eco,cell_area_um2,993250
 hematite_acq_eco,core_area_um2,4.68496e+06
 hematite_acq_eco,die_area_um2,4.78199e+06
-hematite_acq_eco,excepted_endpoints,21176
+hematite_acq_eco,excepted_endpoints,21404
 hematite_acq_eco,exceptions,18
-hematite_acq_eco,hold_slack_ns,0.096734
+hematite_acq_eco,hold_slack_ns,0.062649
 hematite_acq_eco,hypotheses_per_lane_cycle,0.999542
 hematite_acq_eco,max_delays_ns,28.696
 hematite_acq_eco,period_ns,8.696
-hematite_acq_eco,power_mw,69.8921
-hematite_acq_eco,setup_slack_ns,0.474361
-hematite_acq_eco,synth_cells,39446
-hematite_acq_eco,timed_endpoints,63269
-hematite_acq_eco,wire_length_um,3.21712e+06
+hematite_acq_eco,power_mw,48.3571
+hematite_acq_eco,setup_slack_ns,0.153099
+hematite_acq_eco,synth_cells,44199
+hematite_acq_eco,timed_endpoints,53609
+hematite_acq_eco,wire_length_um,3.4073e+06
 hematite_acq_eco_mf1,bench_grid_cycles,65566
 hematite_acq_eco_mf1,bench_lanes,3
-hematite_acq_eco_mf1,cell_area_um2,1.00333e+06
+hematite_acq_eco_mf1,cell_area_um2,993250
 hematite_acq_eco_mf1,core_area_um2,4.68496e+06
 hematite_acq_eco_mf1,die_area_um2,4.78199e+06
-hematite_acq_eco_mf1,excepted_endpoints,21176
+hematite_acq_eco_mf1,excepted_endpoints,21404
 hematite_acq_eco_mf1,exceptions,18
-hematite_acq_eco_mf1,hold_slack_ns,0.096733
+hematite_acq_eco_mf1,hold_slack_ns,0.062649
 hematite_acq_eco_mf1,hypotheses_per_lane_cycle,0.999542
 hematite_acq_eco_mf1,max_delays_ns,28.696
 hematite_acq_eco_mf1,period_ns,8.696
-hematite_acq_eco_mf1,power_mw,69.8928
-hematite_acq_eco_mf1,setup_slack_ns,0.474306
-hematite_acq_eco_mf1,synth_cells,39352
-hematite_acq_eco_mf1,timed_endpoints,63269
-hematite_acq_eco_mf1,wire_length_um,3.22151e+06
+hematite_acq_eco_mf1,power_mw,48.3586
+hematite_acq_eco_mf1,setup_slack_ns,0.143451
+hematite_acq_eco_mf1,synth_cells,44229
+hematite_acq_eco_mf1,timed_endpoints,53609
+hematite_acq_eco_mf1,wire_length_um,3.41257e+06
 hematite_acq_mf1,bench_grid_cycles,65566
 hematite_acq_mf1,bench_lanes,3
-hematite_acq_mf1,cell_area_um2,1.00333e+06
+hematite_acq_mf1,cell_area_um2,993250
 hematite_acq_mf1,core_area_um2,4.68496e+06
 hematite_acq_mf1,die_area_um2,4.78199e+06
-hematite_acq_mf1,excepted_endpoints,21176
+hematite_acq_mf1,excepted_endpoints,21404
 hematite_acq_mf1,exceptions,18
-hematite_acq_mf1,hold_slack_ns,0.096733
+hematite_acq_mf1,hold_slack_ns,0.062649
 hematite_acq_mf1,hypotheses_per_lane_cycle,0.999542
 hematite_acq_mf1,max_delays_ns,28.696
 hematite_acq_mf1,period_ns,8.696
-hematite_acq_mf1,power_mw,69.8914
-hematite_acq_mf1,setup_slack_ns,0.474306
-hematite_acq_mf1,synth_cells,39352
-hematite_acq_mf1,timed_endpoints,63269
-hematite_acq_mf1,wire_length_um,3.21922e+06
+hematite_acq_mf1,power_mw,48.3577
+hematite_acq_mf1,setup_slack_ns,0.143451
+hematite_acq_mf1,synth_cells,44229
+hematite_acq_mf1,timed_endpoints,53609
+hematite_acq_mf1,wire_length_um,3.40072e+06
