@@ -155,3 +155,16 @@ databases and sign-off folders. In the view of the fix on the base, the
 slow corner's worst core_clk setup slack is +0.177 ns, equal to the
 sign-off's. The other views were not compared line by line with the
 sign-off.
+
+Release 1.3
+-----------
+
+Run H4 is ``make handoff`` on commit 7265ea8 in the work folder of run
+Q11, after that run, from 11:11 to 11:13 while the release bars of run RL6
+were running. It wrote the same four folders from Q11's databases and
+sign-off folders; the equivalence proofs of revision B and of both metal
+fixes passed again on the way. Each folder's view gives the same worst slack
+as the sign-off of its database: core_clk setup at the slow corner +0.153 ns
+(base and revision B) and +0.143 ns (both metal fixes), and core_clk hold at
+the fast corner +0.063 ns on all four. The other views were not compared
+line by line with the sign-off.

@@ -735,3 +735,14 @@ ideal clocks before the tree. Area is the standard-cell area without fill.
      - 
      - 17 spare cells each
      - power_recovery
+   * - Q11 four databases, release 1.3
+     - bad9385 (clean clone)
+     - 3
+     - GDS of all four, whole sign-off: SIGNOFF PASS for all four, 52 of 52 steps, lock passed; record written (7265ea8); DEFs byte for byte V11's and V12's; 48.356 mW
+     - +0.153 (sign-off), +0.143 with metal fix 1
+     - 0
+     - +0.063 (fast), all four
+     - 0
+     - 0, all four
+     - 54,361 cells, 55.721%, 33 clusters
+     - power_recovery

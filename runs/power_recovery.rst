@@ -859,3 +859,88 @@ changed-layers report names Metal1 to Metal3, Via1 and Via2 only on both,
 17 spare cells were used on each, both equivalence proofs with the patched
 RTL's synthesis passed, and the sign-off's frozen check of metal fix 1 on
 the base passed 15 of 15 items. No other sign-off check was run on V12.
+
+Run Q11: whole sign-off of bad9385
+----------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of bad9385, placed
+beside the project so that the lock check ran, from 08:13 to 10:43 (build
+352 s, the two sign-off waves 7,548 s). Its four ``final.def`` files are
+byte for byte those of V11 and V12 (base sha256 44a56ed4fb6c706e...), so the
+mends of V11 and V12 are what the sign-off judged. The verdicts:
+
+::
+
+   SIGNOFF PASS hematite_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS hematite_acq_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS hematite_acq_mf1: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS hematite_acq_eco_mf1: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  frozen       15 of 15 items passed (metal fix 1 on the base and on revision B)
+   PASS  goals        4 of 4 items passed (the base, power_mw 48.356 against 65.6)
+
+All 52 steps of ``make signoff`` passed: the build, the lane proof and its
+cases, revision B and metal fix 1 on each, the four sign-offs and every
+project script after them. The run wrote ``runs/signoff.csv`` (commit
+7265ea8). The breakdown of the base is ``runs/power_breakdown_q11.txt``,
+and the worst-path excerpts of the four databases are
+``runs/paths/q11_*.txt``.
+
+Before (Q8, commit a6b4a3f) and after (Q11), per database. Power, slack,
+insertion, skew and IR drop come from the sign-off; port slack from the
+port-path script on the sign-off's parasitics, setup at the slow corner and
+hold at the fast one, each database against its own budgets; the clock
+domains from the clock report on the final database at the slow corner; the
+cell classes from the breakdown's class table and the final netlist. The
+metal fixes' Q8 figures are those of the README's table of Q8.
+
+==========================================  =================  =================  =================  =================
+figure                                      base               revision B         MF1 on base        MF1 on rev. B
+==========================================  =================  =================  =================  =================
+power, mW, Q8                               69.891             69.892             69.891             69.893
+power, mW, Q11                              48.356             48.357             48.358             48.359
+switching, internal, Q8                     17.752, 52.123     17.754, 52.123     17.753, 52.123     17.755, 52.122
+switching, internal, Q11                    15.923, 32.417     15.924, 32.417     15.925, 32.417     15.926, 32.417
+clock network, mW, Q8                       11.500             11.501             11.501             11.502
+clock network, mW, Q11                      8.122              8.123              8.124              8.124
+sequential, combinational, Q8               48.295, 9.150      48.295, 9.150      48.295, 9.150      48.295, 9.150
+sequential, combinational, Q11              26.473, 12.796     26.473, 12.796     26.473, 12.796     26.473, 12.796
+workload energy, nJ, Q8                     173,799            173,802            173,800            173,804
+workload energy, nJ, Q11                    120,248            120,251            120,252            120,254
+delay line, mW, Q8                          34.842             not read           not read           not read
+delay line, mW, Q11 (banks + newest)        11.670 + 0.489     11.670 + 0.489     11.670 + 0.489     11.670 + 0.489
+setup func, shift, ns, Q8                   +0.474, +4.472     +0.474, +4.472     +0.474, +4.412     +0.474, +4.412
+setup func, shift, ns, Q11                  +0.153, +4.084     +0.153, +4.084     +0.143, +3.481     +0.143, +3.481
+hold, ns, Q8                                +0.097             +0.097             +0.097             +0.097
+hold, ns, Q11                               +0.063             +0.063             +0.063             +0.063
+sample stream in, setup / hold, Q11         +12.693/+0.108     +12.693/+0.108     +12.695/+0.108     +12.695/+0.108
+AXI4-Lite in, setup / hold, Q11             +1.754/+0.146      +1.754/+0.146      +1.151/+0.146      +1.151/+0.146
+AXI4-Lite and irq out, setup / hold, Q11    +7.307/+0.126      +7.307/+0.126      +7.306/+0.126      +7.306/+0.126
+pred_ready in, setup / hold, Q11            +1.345/+0.139      +0.331/+0.195      +1.318/+0.142      +0.302/+0.199
+prediction record out, setup / hold, Q11    +3.299/+0.253      +2.077/+0.271      +3.303/+0.254      +2.078/+0.272
+insertion (latest), skew, ns, Q8            1.983, 0.281       same tree          same tree          same tree
+core_clk latest, skew, flop spread, Q11     2.483, 0.287,      same tree          same tree          same tree
+                                            0.287
+axi_clk, smp_clk skew, ns, Q11              0.107, 0.135       same               same               same
+clock slew at the typical corner, ps, Q11   104.6              104.6              104.6              104.6
+routed utilization, Q8                      55.936%            55.936%            55.936%            55.936%
+routed utilization, Q11                     55.721%            55.721%            55.721%            55.721%
+placed cells, Q8 / Q11                      48,705 / 54,361    same               same               same
+IR drop, Q8 / Q11                           0.111% / 0.107%    same               same               same
+==========================================  =================  =================  =================  =================
+
+Q8's port slack per interface is in the README's table of Q8; every
+interface of Q11 keeps +0.10 ns or more against its budget (the thinnest
+are the sample stream's hold, +0.108 ns, and revision B's ``pred_ready``
+setup at its 4.35 ns budget, +0.302 ns with metal fix 1). The setup and
+hold slack of the metal fixes' new nets are +2.274 ns and +0.371 ns.
+
+Placed cells of Q11 by class, the same on all four databases (Q8 in
+brackets): 5,149 scan flip-flops (10,333) and 5,184 plain flip-flops in the
+delay-line segments (0); 2,355 clock buffers and inverters (2,028); 199
+clock gates (187); 489 hold delay cells (159), of 1,555 cells that hold
+repair added; 890 select buffers and inverters (0); 970 ``scan_en``
+buffers (1,936); 777 ties (777); 396 spares (396), of which metal fix 1
+uses 17 (18 in Q8). Revision B added no cell and moved 66 (0.12%, against
+1,630 allowed), and left the 2,557 clock nets, 13 SRAMs and 172 other pins
+as they were. Metal fix 1 changed 0 cells, rerouted 46 nets and changed
+Metal1 to Metal3, Via1 and Via2 only, on both parents.
