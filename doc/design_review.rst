@@ -354,7 +354,8 @@ they come.
        after each synthesis, and two broken netlists must stop them.
      - ``make mf1-dry-run`` and ``make mf1-cones-cases`` in CI. The
        searches by cell type failed on the first synthesis with the phase
-       banks (run V1), and those by function pass (runs V2 to V4)
+       banks (run V1), and those by function pass (runs V2 to V4, and on
+       all four databases of run Q11)
    * - L2
      - The four-phase select (1,368 four-way multiplexers, about 52,000
        um2) with its select buffers, gates and hold cells does not fit the
@@ -367,7 +368,7 @@ they come.
        the segments (specification, Modes and scan).
      - The routed-area script, ``make check-floorplan`` with its case of a
        plain flip-flop outside a segment, and ``make scan-shift`` through
-       all eight chains (run V4)
+       all eight chains (run V4); 55.721% routed in run Q11
    * - L3
      - The first estimate scaled the whole line by its share of clocked
        flip-flops (about 9 mW), but most of a line flip-flop's power is data,
@@ -375,7 +376,8 @@ they come.
      - minor
      - Estimate corrected to about 15 mW for line and select, about 50 mW
        for the base.
-     - The sign-off's power and the breakdown by register (run V4)
+     - The sign-off's power and the breakdown by register (run V4; 48.36
+       mW with line and select at about 14 mW in run Q11)
    * - L4
      - An enable register that loads the decode of the counter's present
        value shifts bank 0 on edge 2 with sample 1, so every tap reads one
@@ -384,7 +386,7 @@ they come.
      - Each enable and select register loads the decode of the counter's
        next value (specification, Correlation delay line).
      - ``make lane-equivalence``, and its case with the present-value
-       decode, which must fail
+       decode, which must fail (run LE1, CI and run Q11)
 
 The first review also recomputed and found sound: 49,152 cycles per 96 x 4
 grid with four lanes, the 32-bit record, the macro area and core size, the

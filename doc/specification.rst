@@ -531,7 +531,8 @@ configuration. The first attempt, with inferred clock gates and a tree
 built for them, drew 69.89 mW (runs Q7 and Q8), because the lanes' delay
 lines shifted all 77 entries on every cycle of a pass and drew 34.84 mW.
 With the phase banks (Correlation delay line) only one bank in four is
-clocked, and the base drew 48.28 mW (run Q10).
+clocked, and the base drew 48.28 mW in run Q10 and 48.36 mW in run Q11,
+whose routed repair pass and stronger clock leaves release 1.3 carries.
 
 The power between frames, with the lane gates shut, is not measured by the
 sign-off and is not judged. The breakdown by unit, cell class and register
@@ -1022,7 +1023,7 @@ Metal fix 1
    are. The layout change is one script (``eco/mf1.tcl``), run on each
    routed database, base and revision B. It finds the gates and registers
    that it joins by their function, reconnects spare cells of four clusters
-   (18 on release 1.2's base, 17 on the bases of runs Q10 and V11, where one
+   (18 on release 1.2's base, 17 on the bases of runs Q10, V11 and Q11, where one
    decode is read in the polarity that needs no inverter), creates as many
    nets (``mf1_*``) and moves three pins. It adds, moves, resizes and removes
    no cell. Every other wire of the parent is held as fixed
