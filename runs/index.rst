@@ -746,3 +746,25 @@ ideal clocks before the tree. Area is the standard-cell area without fill.
      - 0, all four
      - 54,361 cells, 55.721%, 33 clusters
      - power_recovery
+   * - RL6 release bars, release 1.3
+     - 7265ea8 (databases of Q11)
+     - 3
+     - release sign-off of all four: SIGNOFF PASS for each, record check 18 of 18 on each, goals passed on the base; 3,417 s
+     - +0.153 (sign-off), +0.143 with metal fix 1
+     - 0
+     - +0.063 (fast), all four
+     - 0
+     - 0, all four
+     - 54,361 cells, 55.721%; 48.356 mW
+     - release
+   * - H4 hand-off, release 1.3
+     - 7265ea8 (databases of Q11)
+     - 3
+     - four hand-off folders; the views' worst core_clk setup (slow) and hold (fast) equal the sign-off's
+     - +0.153, +0.143 with metal fix 1 (views)
+     - 
+     - +0.063 (views)
+     - 
+     - 
+     - 
+     - handoff

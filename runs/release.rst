@@ -1,8 +1,33 @@
 Releases
 ========
 
-Release 1.3 candidate (not released)
-------------------------------------
+Release 1.3
+-----------
+
+RL6 is ``make release`` on commit 7265ea8, run in the work folder of run
+Q11 after that commit was pulled; it holds Q11's figures in
+``runs/signoff.csv``. ``make finish eco mf1 mf1-synth`` found every stage up
+to date, so Q11's databases were taken as built (no synthesis or layout
+step ran). The sign-off then ran with ``--release`` in two waves of two
+configurations with five jobs each, from 11:07:44 (the base and revision B
+to 11:37, the two metal fixes to 12:04:41; 3,417 s in all). Its verdict
+lines:
+
+::
+
+   SIGNOFF PASS hematite_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS hematite_acq_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS hematite_acq_mf1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS hematite_acq_eco_mf1: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  goals        4 of 4 items passed (the base)
+   PASS  record       18 of 18 items passed (each of the four)
+
+Release 1.3 is therefore made from commit 7265ea8, and its hand-off folders
+were written by run H4 (``runs/handoff.rst``). Its targets table is in the
+README.
+
+Release 1.3's first candidate (not released)
+--------------------------------------------
 
 RL5 is ``make release`` on commit 0e02078, run in the work folder of run Q8
 after that commit was pulled; it holds Q8's figures in ``runs/signoff.csv``.
@@ -25,8 +50,8 @@ runs shared the machine. Its verdict lines:
 The release bars leave nothing open, so the base's missed power goal, which
 the whole sign-off lists as pending, fails them; every other check of the
 base passed, the record check included. ``make release`` therefore exits
-with an error, and release 1.3 is not made: release 1.2 stays the delivered
-release.
+with an error, and release 1.3 was not made from that candidate; release
+1.2 stayed the delivered release until RL6.
 
 Release 1.2
 -----------
