@@ -10,94 +10,109 @@ per beam and slot to predict the next burst. It is one flat block,
 
 <img src="doc/layout.png" width="480" alt="Routed base layout">
 
-The picture is the routed base layout of run Q10 (commit 350b3a6): the
-buffer bank in the west with its two channels, the grid-metric row on the
-north edge, the tracker memory on the south edge, the lanes in stripes in
-the east region and the register block, writer and sequencer in the
-north-west, with the metric unit in its band under the grid row.
-`doc/gates.png` marks the 199 clock gates (yellow) and the 33 spare clusters
-(green) of the same database. The twelve delay-line bank gates have a
-highlight of their own, which at this scale is hard to tell from the
-others; `scripts/gates_picture.tcl` counts them.
+The picture is the routed base layout of release 1.3, from run Q11 (commit
+bad9385): the buffer bank in the west with its two channels, the
+grid-metric row on the north edge, the tracker memory on the south edge,
+the lanes in stripes in the east region and the register block, writer and
+sequencer in the north-west, with the metric unit in its band under the
+grid row. `doc/gates.png` marks the 199 clock gates (yellow) and the 33
+spare clusters (green) of the same database. The twelve delay-line bank
+gates have a highlight of their own, which at this scale is hard to tell
+from the others; `scripts/gates_picture.tcl` counts them.
 
-## Release 1.3: power recovery (not released)
+## Release 1.3: power recovery (delivered)
 
 Release 1.3 lowers the block's power at the same function, period, outline,
-lanes, SRAMs and spare clusters. The first attempt (inferred clock gates, a
-tree built for them, shared ties, repair on the extracted routes) took the
-base from 72.90 to 69.89 mW (runs Q8 and Q9), short of the 65.6 mW goal,
-because each lane's correlation delay line shifted all 77 entries on every
-cycle of a pass and drew 34.84 mW of it (run Q8's breakdown by register).
+lanes, SRAMs and spare clusters: the base draws 48.36 mW on the workload
+against 72.90 mW in release 1.2, under the 65.6 mW goal. Four databases
+make it, as in release 1.2: the base, revision B (delivered pending the
+demodulator owner's approval of revision B of the top floorplan), and metal
+fix 1 on each, which reconnects 17 of the 396 spare cells and changes
+Metal1 to Metal3, Via1 and Via2 only against its parent.
 
-The second attempt rebuilds the line in `rtl/acq_lane.sv` as a newest
-register and four phase banks of 19 entries, each behind its own clock
-gate, since stage 8 reads only the samples of one phase in any cycle
-(specification, Correlation delay line). The flip-flop count per lane is
-unchanged. The inner entries of each bank are plain flip-flops with reset,
-as shift-register segments of the scan chains, which pays for the tap
-select's area. `make lane-equivalence` proves the new lane equal to release
-1.2's lane at its ports in every cycle from reset, by induction on the
-mapping from banks to old entries (run LE1). Metal fix 1 now finds its two
-cones by function, because every new synthesis maps the tracker and
-register block anew (review item L1).
+Each lane's correlation delay line is a newest register and four phase
+banks of 19 entries, each behind its own clock gate, since stage 8 reads
+only the samples of one phase in any cycle (specification, Correlation
+delay line). The flip-flop count per lane is unchanged. The inner entries of
+each bank are plain flip-flops with reset, as shift-register segments of
+the scan chains, which pays for the tap select's area. `make
+lane-equivalence` proves the new lane equal to release 1.2's lane at its
+ports in every cycle from reset, by induction on the mapping from banks to
+old entries (run LE1). Metal fix 1 finds its two cones by function, because
+every new synthesis maps the tracker and register block anew (review item
+L1). The first attempt (inferred clock gates, a tree built for them, shared
+ties, repair on the extracted routes; runs Q8 and Q9) had reached 69.89 mW,
+because the old line shifted all 77 entries on every cycle of a pass and
+drew 34.84 mW (run Q8's breakdown by register).
 
-Run Q10 (`make signoff SIGNOFF_FLAGS=--record` on a clean clone of
-350b3a6, from 05:26) rebuilt the four databases. The base draws 48.28 mW
-on the workload (switching 15.90, internal 32.36, clock network 8.05 mW;
-72.90 mW in release 1.2 and 69.89 mW in Q8), far under the 65.6 mW goal,
-and its workload energy is 120,059 nJ. The delay-line banks draw 11.67 mW
-in their 5,472 flip-flops, against 34.84 mW for the old lines
-(`runs/power_breakdown_q10.txt`). The base and revision B are not signed
-off: both gave SIGNOFF FAIL, on the clocks check alone besides the base's
-stale pending row (removed in 566b976). Twelve clock pins behind the leaf
-buf_1 of inferred gates saw 150.34 ps of slew at the typical corner, over
-the 150 ps bar. Every other check passed, among them DRC, LVS, equivalence,
-the rtl and gate-level simulations, the mutants, IR drop (0.106%) and the
-routed utilization (55.713%). The setup slack, +0.093 ns, is also 7 ps
-under the plan's +0.10 ns. Metal fix 1 on both databases failed the
-frozen check: one tap on `drop_count[8]` met a neighbour, and the net was
-routed again whole, so its Via3 and Via4 went. Both also failed the
-clocks check, with the same tree.
+`make signoff SIGNOFF_FLAGS=--record` on a clean clone of bad9385 (run Q11)
+rebuilt the four databases, and the sign-off command gave SIGNOFF PASS for
+`hematite_acq`, `hematite_acq_eco`, `hematite_acq_mf1` and
+`hematite_acq_eco_mf1`, with the lock check passing and all 52 steps of the
+run passing, the project's scripts among them. Commit 7265ea8 holds its
+record (`runs/signoff.csv`) and is the release commit: `make release` on
+it, with Q11's databases and every stage up to date, gave SIGNOFF PASS with
+`--release` for all four configurations, the record check included (run
+RL6, `runs/release.rst`), and `make handoff` wrote the four hand-off
+folders from them (run H4, `runs/handoff.rst`). Later commits change only
+the documents and the run records.
 
-Later commits mend these misses, and are shown so far only by partial
-runs (run V11, `runs/power_recovery.rst`):
-a second repair pass on the routed wires, an ECO on the routed database,
-takes setup to +0.153 ns, and the weak clock leaves are made buf_2 or inv_4
-there, which takes the slowest clock pin to 104.6 ps at the typical corner;
-the sign-off's clocks, slack and electrical checks pass on that base
-(6bb4853). A metal fix stub now keeps clear of other nets' wiring (d938b59), and
-metal fix 1 made again on V11 changes only Metal1 to Metal3, Via1 and Via2,
-passes the frozen check on the base and proves equal to the patched RTL's
-synthesis on both databases (run V12). A whole `make signoff` of the latest commit
-has not been run.
+Figures by database, before and after, are in `runs/power_recovery.rst`
+(run Q11), the breakdown of the base in `runs/power_breakdown_q11.txt` and
+the worst paths in `runs/paths/q11_*.txt`. `runs/index.rst` lists every
+run.
 
-Release 1.3 is therefore not made, and release 1.2 (a9b3703) below stays
-the delivered release. `make release` was not run on the second attempt.
+## Targets and results, release 1.3 (run Q11)
 
-## Targets and results, second attempt (run Q10)
+Figures come from run Q11 (commit bad9385, a clean clone). Port slack comes
+from the project's port-path session on the sign-off's parasitics, setup at
+the slow corner and hold at the fast one, against each database's own
+budgets; the clock rows from the project's clock report on each final
+database at the slow corner; the cell classes from the power breakdown and
+the final netlist; the rest from the sign-off command. MF1 is metal fix 1.
 
-Figures of the base and revision B from the sign-off of run Q10 (commit
-350b3a6), and from the project's scripts in the same run where marked.
-Metal fix 1's sign-off of this run is described above.
+| Target | Specification or plan | Base | Revision B | MF1 on the base | MF1 on revision B |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks |
+| Power (workload, typical) | goal 65.6 mW or less on the base | 48.356 mW (69.891 in Q8, 72.904 in release 1.2) | 48.357 mW | 48.358 mW | 48.359 mW |
+| Switching, internal, leakage | | 15.923, 32.417, 0.016 mW | 15.924, 32.417, 0.016 mW | 15.925, 32.417, 0.016 mW | 15.926, 32.417, 0.016 mW |
+| Clock network | | 8.122 mW | 8.123 mW | 8.124 mW | 8.124 mW |
+| Sequential, combinational, macro | | 26.473, 12.796, 0.965 mW | same to 1 uW | same to 1 uW | same to 1 uW |
+| Delay lines (banks, newest register) | | 11.670, 0.489 mW (34.842 in Q8) | same | same | same |
+| Workload energy | | 120,248 nJ (173,799 in Q8) | 120,251 nJ | 120,252 nJ | 120,254 nJ |
+| Rail current, workload average at 1.2 V | | 40.3 mA | 40.3 mA | 40.3 mA | 40.3 mA |
+| Setup, func, slow | +0.10 ns or more (plan) | +0.153 ns | +0.153 ns | +0.143 ns | +0.143 ns |
+| Setup, shift, slow | +0.10 ns or more (plan) | +4.084 ns | +4.084 ns | +3.481 ns | +3.481 ns |
+| Hold, every mode, fast | +0.05 ns or more (plan) | +0.063 ns | +0.063 ns | +0.063 ns | +0.063 ns |
+| Sample stream input delay | 10.0 ns, +0.10 ns or more | +12.693 ns, hold +0.108 ns | same | +12.695 ns, hold +0.108 ns | same |
+| AXI4-Lite input and output delay | 7.8 ns, +0.10 ns or more | +1.754 ns in, +7.307 ns out; hold +0.146, +0.126 ns | same | +1.151 ns in, +7.306 ns out; hold +0.146, +0.126 ns | same as MF1 on the base |
+| Prediction port input and output delay | 3.5 ns (base), 4.35 ns (revision B) | +1.345 ns in, +3.299 ns out; hold +0.139, +0.253 ns | +0.331 ns in, +2.077 ns out; hold +0.195, +0.271 ns | +1.318 ns in, +3.303 ns out | +0.302 ns in, +2.078 ns out |
+| Clock insertion | 3.0 ns or less | 2.483 ns latest arrival (core_clk, slow) | same tree | same tree | same tree |
+| Clock skew per domain | 0.6 ns or less | 0.287 ns core_clk (flop spread 0.287), 0.135 ns smp_clk, 0.107 ns axi_clk (slow) | same | same | same |
+| core_clk and axi_clk mean insertion | within 0.15 ns | 0.107 ns (slow) | same | 0.108 ns | 0.108 ns |
+| Clock pin slew, typical | 150 ps or less | 104.6 ps | same | same | same |
+| Static IR drop per rail | 3% or less (2% in the block) | 0.107% (1.28 mV) | same | same | same |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no wire above Metal5, TopMetal2 empty | same | same; Metal1 to Metal3, Via1 and Via2 changed against the base | same; the same layers changed against revision B |
+| Outline, fixed at RTL freeze | 1.6:1, die_area_um2 4,781,000 to 4,782,500 | die 2,756.16 x 1,735.02 um, 4,781,993 um2 | same | same | same |
+| Utilization | 56% on the routed design | 55.721%, routed-area script | 55.721% | 55.721% | 55.721% |
+| Placed cells | about 31,000 (plan) | 54,361 (44,199 synthesized) | 54,361 | 54,361 | 54,361 |
+| Cells by class | | 5,149 scan and 5,184 plain flip-flops (288 segments), 2,355 clock buffers and inverters, 199 clock gates, 489 hold delay cells, 890 select buffers and inverters, 970 `scan_en` buffers, 777 ties, 396 spares | same | same, 379 spares unused | same, 379 spares unused |
+| Throughput, 196,608 / (grid_cycles x lanes) | at least 0.99 | 0.99954 (65,566 cycles, 3 lanes) | same netlist | same | same |
+| DRC and LVS | no marker | 0 markers (density not checked), LVS pass | same | same | same |
+| Coverage, lines and branches | 90% | 99.80%, 99.49% | same RTL | 99.80%, 99.49% (patched RTL) | same |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | same RTL | 26 of 30, 20 of 20 | same |
+| ECO: cells added or moved | 3% of 54,361 (1,630) | | 0 added, 66 moved (0.12%) | | |
+| ECO: clock tree, SRAMs, other pins | unchanged | | unchanged (2,355 buffers and inverters, 199 gates, 13 SRAMs, 172 pins) | | |
+| Metal fix: cells, pins, clock tree, base layers | unchanged against the parent | | | 0 added, 0 changed; Via3 to TopMetal2 unchanged (frozen check) | same |
+| Metal fix: spares used, nets rerouted | | | | 17, 46 | 17, 46 |
+| Metal fix: worst path through its new nets | no violation | | | +2.274 ns setup (slow), +0.371 ns hold (fast) | same |
+| Equivalence | proved | | with the base | with the patched RTL's synthesis | with the patched RTL's synthesis |
 
-| Target | Specification or plan | Base | Revision B |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | FAIL: clocks (typical clock slew), stale pending row | FAIL: clocks (typical clock slew) |
-| Power (workload, typical) | goal 65.6 mW or less on the base | 48.280 mW (69.891 in Q8, 72.904 in release 1.2) | 48.281 mW |
-| Switching, internal, leakage | | 15.904, 32.360, 0.016 mW | 15.906, 32.360, 0.016 mW |
-| Clock network, sequential, combinational, macro | | 8.051, 26.467, 12.796, 0.965 mW | 8.052, 26.467, 12.796, 0.965 mW |
-| Workload energy | | 120,059 nJ (173,799 in Q8) | 120,061 nJ |
-| Delay lines (banks and newest register) | | 12.16 mW (34.84 mW in Q8) | |
-| Setup, func and shift, slow | +0.10 ns or more (plan) | +0.093 ns, +4.096 ns | +0.093 ns, +4.096 ns |
-| Hold, every mode, fast | +0.05 ns or more (plan) | +0.063 ns | +0.063 ns |
-| Clock insertion, skew, port skew | 3.0 ns, 0.6 ns | 2.332 ns, 0.315 ns, 0.153 ns | same tree |
-| Clock pin slew, typical | 150 ps or less | 150.34 ps on 12 pins (fail) | same |
-| Static IR drop | 3% (2% in the block) | 0.106% (1.277 mV) | same |
-| Utilization | 56% or less, routed | 55.713% | 55.713% |
-| Placed cells | about 31,000 (plan) | 54,337 (44,199 synthesized) | 54,337 |
-| Flip-flops | | 5,149 scan, 5,184 plain in 288 segments | same |
-| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.80% lines, 99.49% branches; 26 of 30, 20 of 20 | same RTL |
-| DRC, LVS | no marker | 0, pass | 0, pass |
+The size came out above the plan: one lane synthesizes to about 8,700 cells,
+against 4,300 planned, because its correlation span is a 1,848-flop delay
+line and the kit has no full-adder cell; the tap select adds 1,368 AND-OR
+terms and 890 select buffers and inverters. LANES was set to 3, the
+accepted value nearest 31,000 placed cells (`runs/first_synthesis.rst`).
 
 ## Targets and results, release 1.3's first candidate (run Q8)
 
@@ -151,9 +166,9 @@ against 4,300 planned, because its correlation span is a 1,848-flop delay
 line and the kit has no full-adder cell. LANES was set to 3, the accepted
 value nearest 31,000 placed cells (`runs/first_synthesis.rst`).
 
-## Release 1.2 (delivered)
+## Release 1.2
 
-Release 1.2 is the delivered release. Four databases are delivered:
+Release 1.2 was the delivered release before release 1.3. Its four databases:
 
 - the base, with the prediction port on the east edge at 3.5 ns budgets,
 - revision B, the same block with the prediction port on the north edge at
@@ -227,9 +242,8 @@ Closed:
   configuration, frozen against its parent with Via3 to TopMetal2 held, and
   proved equal to the patched RTL's synthesis.
 - Whole sign-off of all four databases in one `make signoff`: release 1.2
-  gave SIGNOFF PASS for each (run Q5). Release 1.3's candidate gives SIGNOFF
-  PASS for revision B and both metal fixes, with every project script
-  passing and the lock check passing (run Q8).
+  gave SIGNOFF PASS for each (run Q5), and release 1.3 for each with all
+  52 steps and the lock check passing (run Q11, commit bad9385).
 - Power recovery: a breakdown of the sign-off's power by unit and cell
   class (`make power-breakdown`), inferred clock gates merged into the plain
   synthesis (`scripts/merge_clock_gates.py`, with bad cases in CI), an
@@ -242,7 +256,8 @@ Closed:
   B14) gave the same four DEFs byte for byte, now recorded by hash; run B12
   had compared them with Q5's.
 - Release bars of all four databases: SIGNOFF PASS with `--release` (run
-  RL4, commit a9b3703, release 1.2). The earlier candidate 2d761ad passed
+  RL6, commit 7265ea8, release 1.3), with the hand-off folders of run H4;
+  release 1.2 passed them in run RL4 on a9b3703. The earlier candidate 2d761ad passed
   them in run RL3, release 1.1 in run RL2 on a89aea9 and release 1.0 in run
   RL1 on 378ff52.
 - Timing exceptions listed with their reasons and endpoint counts in the
@@ -253,20 +268,14 @@ Closed:
   entries as plain flip-flops in shift-register segments of the chains
   (swap, stitcher, floorplan check and scan shift, in CI), and review items
   L1 to L4 in `doc/design_review.rst`.
-- The power goal: 48.28 mW on the base against 65.6 mW (run Q10).
+- The power goal: 48.356 mW on the base against 65.6 mW (run Q11), with
+  every margin of the plan kept on all four databases.
 - Metal fix 1's cones found by function on every synthesis, with a dry run
   and two broken netlists in CI, and its taps grown out of a driver's via
   stack where the driver's wiring leaves Metal3 at once (15 tap cases).
 
 Open:
 
-- A whole sign-off of the latest commit. In run Q10 (350b3a6) the base and
-  revision B failed the clocks check on the typical clock slew (150.34 ps
-  on 12 pins, bar 150 ps), and setup was +0.093 ns against the plan's
-  +0.10 ns. The mends (a second repair pass on the routed wires, and
-  stronger clock leaves) are shown on the base by partial sign-off runs
-  only (run V11). Release 1.3 is therefore not made, and `make release`
-  and `make handoff` were not run on it.
 - The capture writer's 690 enabled bits (1.14 mW) get no clock gate from
   synthesis while the test-mode bypass multiplexer of the `smp_clk` reset
   synchronizer stands before their clear (run S3). Attempt W12 took the
@@ -278,8 +287,9 @@ Open:
 - Mutant survivors 1, 9, 11 and 26 have no test, because no port can see
   them (`runs/mutants.rst`); the patched RTL of metal fix 1 leaves the same
   four. With the phase banks the draw numbers them 2, 8, 11 and 28, the same
-  four mutations, and none lies in the new lane logic (CI on f4281d3).
-- The placed size is 54,337 cells (run Q10; 48,705 in Q8), 396 of them
+  four mutations, and none lies in the new lane logic (CI on f4281d3, run
+  Q11).
+- The placed size is 54,361 cells (run Q11; 48,705 in Q8), 396 of them
   spares, against the plan's "about 31,000"; the tap select adds 1,368
   AND-OR terms and 890 select buffers and inverters. No LANES value reaches
   the plan without cutting function.
@@ -293,7 +303,7 @@ Not run or not judged by any run:
   pins ideal), and glitch power.
 - 347 of 34,760 compare points of the sign-off's rtl check rest on 20,000
   random cycles rather than a proof (the lanes' squarer and adder
-  registers, run Q10).
+  registers, runs Q10 and Q11).
 - The inside of the SRAM macros, which the kit gives as abstracts.
 - The shift mode was timed but not searched for crossings.
 - The view writer leaves out path exceptions with `-to`, which can only make
@@ -323,16 +333,16 @@ placed DEF, the floorplan check with its bad cases, the tracker saturation
 simulation on the patched and on the base tracker, the tap cases of the
 metal fix route, and the good and bad cases of the power breakdown, the
 clock-gate merge and the worst-path excerpts, and ends with a
-`N passed, N failed` line of 17 steps. It passed 17 of 17 in 1,048 s on a
-clean clone of f4281d3 with an empty HOME, while run Q10 and a layout run
-shared the machine, and 17 of 17 in 879 s on ebf5815 while run Q10
-shared it; the commits after ebf5815 change only the README.
+`N passed, N failed` line of 17 steps. It passed 17 of 17 in 743 s on a
+clean clone of 1fe0d15 with an empty HOME, while the release bars of run
+RL6 shared the machine; the commits after 1fe0d15 change only the README
+and the run records.
 The revision B and metal fix checks need the routed base, so they run in
 `make signoff`.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | on a clean work tree, rebuilds the base, revision B and metal fix 1 on each, runs the whole sign-off of the four, two at a time, and the project's scripts for each (clock report, clock offset, port paths, exception endpoints, scan shift, floorplan, routed area, reset state, the revision B measurement and equivalence, and for each fix its equivalence, changed layers and paths through the new nets, then the tap cases); about two hours |
+| `make signoff` | on a clean work tree, rebuilds the base, revision B and metal fix 1 on each, runs the whole sign-off of the four, two at a time, and the project's scripts for each (clock report, clock offset, port paths, exception endpoints, scan shift, floorplan, routed area, reset state, the revision B measurement and equivalence, and for each fix its equivalence, changed layers and paths through the new nets, then the tap cases); about two and a half hours on an idle machine (run Q11) |
 | `make release` | the sign-off's release bars on the four databases, two at a time |
 | `make eco` | revision B from the base's final database |
 | `make mf1` | metal fix 1 on the base and on revision B; `make mf1-src` and `make mf1-synth` give the patched sources and their synthesis |
