@@ -614,7 +614,8 @@ and of the chip grid above it add, so we design the block grid for 2% at the
 block pins and leave 1% of the rail to the TopMetal2 grid of the chip. At the
 nominal 1.2 V that is 24 mV in the block and 12 mV for the chip. The
 sign-off run measures 0.13% with the workload's 72.0 mW, fed at the block's
-TopMetal1 pins (run F1), and 0.111% with release 1.3's 69.89 mW (run Q8).
+TopMetal1 pins (run F1), 0.111% with the first candidate's 69.89 mW (run
+Q8), and 0.107% with release 1.3's 48.36 mW (run Q11).
 
 Sizes and margins
 -----------------
