@@ -267,18 +267,16 @@ module acq_capture_writer
     end
   end
 
-  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
-    if (!smp_rst_n) begin
-      half_first <= '0;
-      half_window <= '0;
-    end else begin
-      for (int i = 0; i < HALVES; i++) begin
-        if (first_load[i]) begin
-          half_first[i] <= sample_count[in_channel];
-        end
-        if (window_load[i]) begin
-          half_window[i] <= starting ? window_count[in_channel] : next_window;
-        end
+  // The headers have no reset. The core may still take a half in the cycles
+  // before it sees an smp reset, and must then read the header that the half
+  // was handed over with.
+  always_ff @(posedge smp_clk) begin
+    for (int i = 0; i < HALVES; i++) begin
+      if (first_load[i]) begin
+        half_first[i] <= sample_count[in_channel];
+      end
+      if (window_load[i]) begin
+        half_window[i] <= starting ? window_count[in_channel] : next_window;
       end
     end
   end

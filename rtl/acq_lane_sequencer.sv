@@ -105,13 +105,22 @@ module acq_lane_sequencer
 
   // HALF SELECTION
 
-  logic [CHANNELS-1:0]  older;          // half of each channel that became full first
+  logic [CHANNELS-1:0]  older;          // half 1 holds the older window
   logic [1:0]           last_channel;
   logic [HALVES-1:0]    eligible;
   logic                 take;
   logic [2:0]           take_half;
 
   assign eligible = full & ~half_release;
+
+  // Of two full halves the one with the older window number is taken first.
+  // Numbers count modulo 2^16, and both headers are steady while both full
+  // flags are high, so the order needs no state that a core reset could lose.
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      older[c] = $signed(half_window[2 * c + 1] - half_window[2 * c]) < 16'sd0;
+    end
+  end
 
   always_comb begin
     logic [1:0] channel;
@@ -135,16 +144,8 @@ module acq_lane_sequencer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      older <= '0;
       last_channel <= 2'd3;
     end else begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (full[2 * c] && !full[2 * c + 1]) begin
-          older[c] <= 1'b0;
-        end else if (full[2 * c + 1] && !full[2 * c]) begin
-          older[c] <= 1'b1;
-        end
-      end
       if (take) begin
         last_channel <= take_half[2:1];
       end

@@ -172,7 +172,12 @@ module acq_metric_unit
     end
   end
 
-  assign peak_valid = grid_done && grid_bins != '0;
+  // A grid counts only if it is still live as it completes, the same rule by
+  // which its half is released, so a grid that an abort meets is not counted.
+  logic grid_counted;
+
+  assign grid_counted = grid_done && grid_live;
+  assign peak_valid = grid_counted && grid_bins != '0;
 
   // COMPLETION STATUS
 
@@ -186,7 +191,7 @@ module acq_metric_unit
       if (grid_start) begin
         records_valid[grid_channel] <= 1'b0;
       end
-      if (grid_done) begin
+      if (grid_counted) begin
         done_count[grid_channel] <= done_count[grid_channel] + 16'd1;
         done_window[grid_channel] <= grid_window;
       end

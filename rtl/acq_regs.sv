@@ -71,7 +71,9 @@ module acq_regs
   logic [CHANNELS-1:0][15:0] overrun_sync;
   logic [CHANNELS-1:0][15:0] overrun_count;
 
-  acq_sync #(.WIDTH(16 * CHANNELS)) u_overrun_sync (
+  // The counts belong to the smp domain, so an axi reset must not clear their
+  // copy here, or reads in the first cycles after it would return 0.
+  acq_sync #(.WIDTH(16 * CHANNELS), .RESETTABLE(1'b0)) u_overrun_sync (
     .clk      (axi_clk),
     .rst_n    (axi_rst_n),
     .async_in (overrun_gray),

@@ -62,8 +62,8 @@ reason = "overrun counts are Gray coded, so one bit changes at a time, and are t
 [[crossing]]
 scheme = "qualified"
 from = ["u_writer.half_first", "u_writer.half_window"]
-to = ["u_sequencer.grid_first", "u_sequencer.grid_window"]
-reason = "window headers are held from before the full flag rises until release returns, and are loaded only under the synchronized full flag"
+to = ["u_sequencer.grid_first", "u_sequencer.grid_window", "u_sequencer.grid_half"]
+reason = "window headers have no reset and are held from before the full flag rises until release returns. They are loaded, and a channel's two window numbers compared, only under the synchronized full flags"
 
 [[crossing]]
 scheme = "reset"
