@@ -212,13 +212,17 @@ Windows
      free).
 
    A half is free when the writer owns it: its full flag is low and the core's
-   release flag for it, as seen through the synchronizer, is low.
+   release flag for it, as seen through the synchronizer, is low. The release
+   crosses the handshake three times, so a half is free again at most 7
+   ``smp_clk`` cycles and 4 ``core_clk`` cycles after the ``core_clk`` edge
+   on which ``DONE`` counts its grid.
 
 Capture enable
    A channel whose capture enable (``CTRL``) is 0 stores nothing. Its partial
    window is discarded, and when the enable returns to 1 the next word starts
-   a new window at address 0 in a free half. Halves already handed over are
-   not affected. The sample count still counts every word.
+   a new window at address 0 in a free half. If no half is free, words are
+   dropped until one is, and no overrun is counted. Halves already handed
+   over are not affected. The sample count still counts every word.
 
 Window header
    Travels with the half's full flag and is held until the core releases the
@@ -236,8 +240,8 @@ the tracker and releases the half.
 Buffer order
    When the core is idle it takes a full half that it has not yet released.
    Channels are served round-robin, starting with the channel after the one
-   served last. Within a channel, the half with the older window number is
-   taken first.
+   served last. After a core reset the order starts at channel 0. Within a
+   channel, the half with the older window number is taken first.
 
 Grid setup
    Latched from the committed registers at the cycle the half is taken. A
@@ -329,8 +333,8 @@ Grid completion
    When the last record is written, the channel's grid-done count is
    incremented, its records-valid flag is set (cleared at the grid's start),
    the peak is stored in ``LAST_PEAK``, the half is released and the peak goes
-   to the tracker. A grid with B = 0 increments the count and leaves the
-   records-valid flag clear.
+   to the tracker. A grid with B = 0 increments the count, leaves the
+   records-valid flag clear and leaves ``LAST_PEAK`` unchanged.
 
 Beam-and-slot tracker
 ---------------------
@@ -431,11 +435,18 @@ cycle. A read is accepted when ``axil_arvalid`` is high and no read response
 is waiting. Responses hold until their ready. While the axi domain is in reset
 all ready and valid outputs are 0 and nothing is accepted.
 
+The readies are registered: ``axil_awready`` and ``axil_wready`` rise in the
+cycle after both valids are high with no write response waiting, and
+``axil_arready`` in the cycle after ``axil_arvalid`` is high with no read
+response waiting and no memory read in progress. A write and a register read
+are answered in the cycle after they are accepted.
+
 Register map
    Offsets in bytes. Settings marked "shadow" are copied to the committed set
    by ``COMMIT``; the hardware uses only the committed set. Reads of a shadow
    register return the shadow value. Reserved bits read 0. Offsets below
-   0x1000 that are not listed read 0 and ignore writes, with OKAY.
+   0x1000 that are not listed read 0 and ignore writes, with OKAY. A write to
+   a read-only register changes nothing and completes with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +466,9 @@ Register map
      - ``CTRL``
      - RW
      - 0
-     - [3:0] capture enable per channel (acts at once)
+     - [3:0] capture enable per channel. Acts on the words taken from the
+       second or third rising edge of ``smp_clk`` after the write is
+       accepted.
    * - 0x008
      - ``COMMIT``
      - WO
@@ -549,7 +562,7 @@ Register map
    * - 0x1004 + 8 × e
      - ``TRACK_HI``\ e
      - RO
-     - 
+     - 0
      - bits 63:32 latched by the last ``TRACK_LO`` read (of any entry)
    * - 0x2000 + 0x800 × c + 4 × i
      - ``RECORD``\ c,i
@@ -574,8 +587,11 @@ Read and write together
 Memory readback
    ``TRACK_LO``, ``TRACK_HI`` of a tracker entry and ``RECORD`` reads go to the
    core. A record write always wins the memory, so a read can wait up to
-   ``LANES`` cycles behind a pass's records, and a tracker read waits for the
-   clear sweep. A read that races a record write to the same address returns
+   ``LANES`` cycles behind a pass's records. A tracker read waits for the
+   clear sweep, and for a tracker update in progress, up to 52 ``core_clk``
+   cycles (two divisions of 32 and 16 steps, three memory cycles and the
+   cycle that starts them). A memory read that waits for nothing is answered
+   on the third rising edge of ``axi_clk`` after the one that accepts it. A read that races a record write to the same address returns
    either the old or the new word, never a mixture. A ``TRACK_LO`` read that
    races a tracker update returns the entry wholly before or wholly after the
    update, and the matching ``TRACK_HI`` read returns the high half of that
@@ -603,13 +619,27 @@ smp reset
    with sample count 0. The records-valid flag of an aborted grid's channel
    stays 0.
 
+   The request is raised as the reset takes effect, so the core aborts a
+   running grid, starts the clear sweep and empties the skid entry within 5
+   ``core_clk`` cycles of ``smp_rst_n`` falling, however long the reset
+   lasts. The window headers are not reset. A half that the core takes
+   before it sees the request keeps its header, so a grid on it that ends
+   first (B = 0) is counted with that half's window number. With the core
+   out of reset, the first word counted after the release is taken at most 9
+   ``smp_clk`` cycles and 4 ``core_clk`` cycles after ``smp_rst_n``
+   rises.
+
 core reset
    The sequencer, lanes, metric unit and tracker return to idle, the
    grid-done counts, drop count, ``LAST_PEAK`` and records-valid flags return
    to 0, and the tracker runs its clear sweep. The core raises a restart
-   request. The writer, on seeing it, takes back every half it had handed
-   over and acknowledges. The core takes no half until that handshake has
-   finished. The writer goes on storing throughout.
+   request as the reset takes effect. The writer, on seeing it, takes back
+   every half it had handed over and acknowledges. The takeback happens once,
+   at most 4 ``smp_clk`` cycles after the reset takes effect (with the smp
+   domain out of reset). Halves that the
+   writer hands over later in the reset are kept and are searched, older
+   window first, once the handshake has finished. The core takes no half
+   until then. The writer goes on storing throughout.
 
 Both restarts at once
    The two handshakes are independent. Each side answers the other's request
@@ -617,8 +647,8 @@ Both restarts at once
    end with both handshakes complete.
 
 axi reset
-   Every register of the map returns to its reset value, so capture and
-   detection stop. A grid that is running keeps the setup it latched at its
+   Every register of the map and the committed set return to their reset
+   values, so capture and detection stop. A grid that is running keeps the setup it latched at its
    start and finishes. Core-domain counts are kept.
 
 Test access

@@ -423,14 +423,20 @@ Buffer-half handshake
    4. The core drops release.
 
    The sequencer takes a half only while its full flag is high and its
-   release flag is low, so a half cannot be taken twice. The writer treats a
-   half as free while full is low and the synchronized release is low. The
-   header is held until release returns, so the tracker dates each grid from
-   the window header and not by counting buffers.
+   release flag is low, so a half cannot be taken twice. Of a channel's two
+   full halves it takes the one with the older window number, comparing the
+   two headers modulo 2^16, so the order holds across a core reset without
+   any state of its own. The writer treats a half as free while full is low
+   and the synchronized release is low. The header is held until release
+   returns, so the tracker dates each grid from the window header and not by
+   counting buffers. The header registers have no reset, because the core
+   can still take a half in the two cycles before it sees an smp reset, and
+   a grid counts only while it is live, which an abort ends.
 
 Restart handshakes
-   A domain that leaves reset raises a restart request to the other and waits
-   for its acknowledge before it fills or takes a half:
+   A domain raises a restart request to the other as its reset takes effect,
+   and once out of reset waits for the acknowledge before it fills or takes a
+   half:
 
    * After an smp reset the writer stores nothing until the core has aborted
      any running grid, dropped its release flags, started the tracker clear
@@ -447,7 +453,9 @@ Restart handshakes
 
 After an axi reset alone, the registers return to values that disable capture
 and detection. A running grid keeps the setup and thresholds that it latched at
-its start, and the core-domain counts are kept.
+its start, and the core-domain counts are kept. The register block's copy of
+the overrun counts has no reset, because the counts belong to the smp domain
+and a read in the first cycle after the axi reset must return them.
 
 Modes and scan
 --------------
