@@ -71,7 +71,8 @@
       "+test=overrun",
       "+test=backpressure +seed=3",
       "+test=registers",
-      "+test=races +seed=2"
+      "+test=races +seed=2",
+      "+test=axi_reset_overrun"
     ]
   },
   "spec": "doc/interface.rst",

@@ -460,8 +460,22 @@ def case_races():
     return case
 
 
+def case_axi_reset_overrun():
+    case = Case("axi_reset_overrun", 20)
+    case.setup = base_setup(60, 4, detect=0)
+    case.add_setup(case.setup)
+    never = 1 << 40
+    case.new_epoch(lambda window: never)
+
+    # The first grid runs far longer than the stream, so every channel hands
+    # over windows 0 and 1 and overruns once at the end of window 1.
+    case.gap(1)
+    case.stream([0, 1, 2, 3], 512 + model.STRIDE)
+    case.end()
+    return case
+
 CASES = [case_workload, case_tracker, case_core_reset, case_smp_reset, case_axi_reset,
-         case_overrun, case_backpressure, case_registers, case_races]
+         case_overrun, case_backpressure, case_registers, case_races, case_axi_reset_overrun]
 
 
 def main():
