@@ -72,7 +72,8 @@
       "+test=backpressure +seed=3",
       "+test=registers",
       "+test=races +seed=2",
-      "+test=axi_reset_overrun"
+      "+test=axi_reset_overrun",
+      "+test=core_reset_long"
     ]
   },
   "spec": "doc/interface.rst",

@@ -474,8 +474,45 @@ def case_axi_reset_overrun():
     case.end()
     return case
 
+
+def case_core_reset_long():
+    case = Case("core_reset_long", 21)
+    case.setup = base_setup(3, 1, detect=0x2)
+    case.add_setup(case.setup)
+    resume = 512 + 2 * model.STRIDE + 40
+    never = 1 << 40
+
+    def release(window):
+        if window.number == 0:
+            return window.handover_index + 1
+        if window.number <= 2:
+            return resume
+        return never
+
+    case.new_epoch(release)
+    for number in range(3):
+        case.burst_in_window(1, number, 120 + 60 * number, number, 0)
+
+    # A core reset from the end of window 0's grid holds the core while
+    # window 1 (half 1) and window 2 (half 0) are handed over, and the channel
+    # overruns at the end of window 2. The stream waits until both are searched.
+    case.gap(1)
+    case.stream([1], resume)
+    case.pause(1)
+
+    # Window 3 starts at address 0 of half 0 and window 4 follows in half 1,
+    # both handed over during a second core reset.
+    first = case.channel_count(1)
+    for number in range(2):
+        start = first + number * model.STRIDE
+        case.signals[1].add_burst(start + 150 + 60 * number, case.setup, 2 - number, 0, start)
+    case.stream([1], 512 + model.STRIDE + 40)
+    case.end()
+    return case
+
 CASES = [case_workload, case_tracker, case_core_reset, case_smp_reset, case_axi_reset,
-         case_overrun, case_backpressure, case_registers, case_races, case_axi_reset_overrun]
+         case_overrun, case_backpressure, case_registers, case_races, case_axi_reset_overrun,
+         case_core_reset_long]
 
 
 def main():
