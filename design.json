@@ -73,7 +73,8 @@
       "+test=registers",
       "+test=races +seed=2",
       "+test=axi_reset_overrun",
-      "+test=core_reset_long"
+      "+test=core_reset_long",
+      "+test=smp_reset_handover"
     ]
   },
   "spec": "doc/interface.rst",

@@ -510,9 +510,28 @@ def case_core_reset_long():
     case.end()
     return case
 
+
+def case_smp_reset_handover():
+    case = Case("smp_reset_handover", 22)
+    case.setup = base_setup(0, 1, detect=0)
+    case.add_setup(case.setup)
+
+    # Nine runs of windows 0 and 1 of channel 0, each but the last followed by
+    # an smp reset that falls just after window 1 is handed over.
+    case.gap(1)
+    for restart in range(9):
+        if restart > 0:
+            case.new_epoch()
+        case.stream([0], 512 + model.STRIDE)
+        if restart < 8:
+            case.pause(1 + restart)
+    case.end()
+    return case
+
+
 CASES = [case_workload, case_tracker, case_core_reset, case_smp_reset, case_axi_reset,
          case_overrun, case_backpressure, case_registers, case_races, case_axi_reset_overrun,
-         case_core_reset_long]
+         case_core_reset_long, case_smp_reset_handover]
 
 
 def main():
