@@ -71,7 +71,10 @@
       "+test=overrun",
       "+test=backpressure +seed=3",
       "+test=registers",
-      "+test=races +seed=2"
+      "+test=races +seed=2",
+      "+test=axi_reset_overrun",
+      "+test=core_reset_long",
+      "+test=smp_reset_handover"
     ]
   },
   "spec": "doc/interface.rst",
