@@ -196,8 +196,11 @@ fill_regions $register_groups $region_units $label_fanout
 # TIMING-DRIVEN PLACEMENT
 # The placer keeps every cell outside the regions that it does not belong
 # to, so it may not add buffers here. Repair follows once the regions are
-# gone.
-global_placement -timing_driven -density $place_density -skip_initial_place -keep_resize_below_overflow 0
+# gone. Cells also swell where the placer's trial routes overflow, because
+# the routes between the lanes and the metric unit sit close to the limit:
+# without it a netlist four registers smaller left two vertical gcell edges
+# there one track over at global route.
+global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place -keep_resize_below_overflow 0
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
