@@ -53,8 +53,8 @@ Survivors
 9, first stage of the smp reset synchronizer stuck at 1
    The smp domain leaves reset one edge early. Words are ignored until the
    restart handshake ends, so the only effect is that sample 0 is one smp
-   cycle earlier. The specification bounds no handshake duration, so no
-   test at the ports can tell.
+   cycle earlier. The interface gives the handshake only an upper bound,
+   which the early release also meets, so no test at the ports can tell.
 
 11, first stage of the writer's core-restart synchronizer not reset
    This matters only when a core restart request is high while the smp
