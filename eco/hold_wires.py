@@ -524,10 +524,13 @@ def release(args):
     Where a violation lies between opened nets only, the held nets with wiring
     on its layer or the next ones near it are released, since they close the
     way to the pins there. A clock net is never released, because the clock
-    wiring is frozen: a violation against one releases the held nets near it
-    instead, as between opened nets."""
-    clock_nets = {net_name(entry) for entry in split_def(open(args.eco_def).read(), "NETS")[1]
-                  if "+ USE CLOCK" in routing_of(entry)[0]}
+    wiring is frozen, and neither is a net with wiring above Metal3, because
+    the route may lay only Metal1 to Metal3 and would drop its upper wires. A
+    violation against such a net releases the held nets near it instead, as
+    between opened nets."""
+    entries = split_def(open(args.eco_def).read(), "NETS")[1]
+    kept_nets = {net_name(entry) for entry in entries if "+ USE CLOCK" in routing_of(entry)[0]
+                 or any(box[0] not in PIECE_LAYERS for box in statement_boxes(routing_of(entry)[1]))}
     report = open(args.report).read()
     tap_of = {}
     if args.taps:
@@ -539,25 +542,24 @@ def release(args):
     if "violation type" in report and not named:
         raise ValueError(f"{args.report} names no net for its violations")
     released = released_names(args.release) if args.release and os.path.exists(args.release) else set()
-    entries = split_def(open(args.eco_def).read(), "NETS")[1]
     opened = {net_name(entry) for entry in entries if not routing_of(entry)[1]} - set(tap_of.values())
     blocking = set()
     crowded = []
     for kind, sources, *box, layer in VIOLATION.findall(report):
-        if {tap_of.get(name, name) for name in re.findall(r"net:(\S+)", sources)} <= opened | released | clock_nets:
+        if {tap_of.get(name, name) for name in re.findall(r"net:(\S+)", sources)} <= opened | released | kept_nets:
             crowded.append((LAYERS.index(layer), *(round(float(v) * 1000) for v in box)))
     margin = round(NEIGHBOURHOOD_UM * 1000)
     if crowded:
         for entry in entries:
             name = net_name(entry)
-            if name in clock_nets or name in opened or name in released:
+            if name in kept_nets or name in opened or name in released:
                 continue
             for layer, x1, y1, x2, y2 in statement_boxes(routing_of(entry)[1]):
                 if any(abs(LAYERS.index(layer) - level) <= 1 and x1 <= bx2 + margin and x2 >= bx1 - margin
                        and y1 <= by2 + margin and y2 >= by1 - margin for level, bx1, by1, bx2, by2 in crowded):
                     blocking.add(name)
                     break
-    added = sorted(((named - clock_nets) | blocking) - released - opened)
+    added = sorted(((named - kept_nets) | blocking) - released - opened)
     with open(args.release, "w") as out:
         out.write("".join(f"{name}\n" for name in sorted(released | set(added))))
     print(f"RELEASE {len(added)} more held nets to route again: {added[:10]}")
