@@ -768,3 +768,36 @@ ideal clocks before the tree. Area is the standard-cell area without fill.
      - 
      - 
      - handoff
+   * - G1 reset mends, first layout
+     - d06579f (scratch clone)
+     - 3
+     - first global route: 2 vertical gcell edges one track over their adjusted capacity (x 1,656 to 1,678 um, y 1,080 um); stopped
+     - 
+     - 
+     - 
+     - 2 edges
+     - 
+     - 44,307 cells synthesized
+     - reset_mends
+   * - G2 routability-driven placement
+     - c3c3aa9 (scratch clone)
+     - 3
+     - base routed, 0 router violations; partial sign-off (placement, electrical, slack, routing, clocks) passed
+     - +0.177 (sign-off)
+     - 0
+     - +0.063 (fast)
+     - 0
+     - 0
+     - 54,974 cells, 55.818%
+     - reset_mends
+   * - Q12 four databases, reset mends
+     - 0507195 (clean clone)
+     - 3
+     - SIGNOFF PASS for the base and revision B; metal fix 1 frozen check failed on both (Via3, Metal4 of one released net), sign-offs stopped; clock report on the final base and revision B missed the 0.35 ns flop spread (0.403 ns)
+     - +0.177 (sign-off)
+     - 0
+     - +0.063 (fast)
+     - 0
+     - 0, base and revision B
+     - 54,974 cells, 55.818%; 48.339 mW
+     - reset_mends

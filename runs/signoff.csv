@@ -1,36 +1,36 @@
 name,figure,value
 hematite_acq,bench_grid_cycles,65566
 hematite_acq,bench_lanes,3
-hematite_acq,cell_area_um2,993250
+hematite_acq,cell_area_um2,997768
 hematite_acq,core_area_um2,4.68496e+06
 hematite_acq,die_area_um2,4.78199e+06
-hematite_acq,excepted_endpoints,21404
+hematite_acq,excepted_endpoints,20376
 hematite_acq,exceptions,18
-hematite_acq,hold_slack_ns,0.062649
+hematite_acq,hold_slack_ns,0.063133
 hematite_acq,hypotheses_per_lane_cycle,0.999542
 hematite_acq,max_delays_ns,28.696
 hematite_acq,period_ns,8.696
-hematite_acq,power_mw,48.3561
-hematite_acq,setup_slack_ns,0.153099
-hematite_acq,synth_cells,44199
-hematite_acq,timed_endpoints,53609
-hematite_acq,wire_length_um,3.39545e+06
+hematite_acq,power_mw,48.3389
+hematite_acq,setup_slack_ns,0.176886
+hematite_acq,synth_cells,44392
+hematite_acq,timed_endpoints,52561
+hematite_acq,wire_length_um,3.66373e+06
 hematite_acq_eco,bench_grid_cycles,65566
 hematite_acq_eco,bench_lanes,3
-hematite_acq_eco,cell_area_um2,993250
+hematite_acq_eco,cell_area_um2,997768
 hematite_acq_eco,core_area_um2,4.68496e+06
 hematite_acq_eco,die_area_um2,4.78199e+06
-hematite_acq_eco,excepted_endpoints,21404
+hematite_acq_eco,excepted_endpoints,20376
 hematite_acq_eco,exceptions,18
-hematite_acq_eco,hold_slack_ns,0.062649
+hematite_acq_eco,hold_slack_ns,0.063133
 hematite_acq_eco,hypotheses_per_lane_cycle,0.999542
 hematite_acq_eco,max_delays_ns,28.696
 hematite_acq_eco,period_ns,8.696
-hematite_acq_eco,power_mw,48.3571
-hematite_acq_eco,setup_slack_ns,0.153099
-hematite_acq_eco,synth_cells,44199
-hematite_acq_eco,timed_endpoints,53609
-hematite_acq_eco,wire_length_um,3.4073e+06
+hematite_acq_eco,power_mw,48.3395
+hematite_acq_eco,setup_slack_ns,0.176852
+hematite_acq_eco,synth_cells,44392
+hematite_acq_eco,timed_endpoints,52561
+hematite_acq_eco,wire_length_um,3.66916e+06
 hematite_acq_eco_mf1,bench_grid_cycles,65566
 hematite_acq_eco_mf1,bench_lanes,3
 hematite_acq_eco_mf1,cell_area_um2,993250
