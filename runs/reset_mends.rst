@@ -135,3 +135,74 @@ Every other step of Q12 passed on the base and revision B, the project's
 scripts among them: port paths, clock offset, exception endpoints, scan
 shift, floorplan, routed area, power breakdown, revision B's measurement and
 equivalence, lane equivalence and the reset-state simulation.
+
+Run Q13: metal fix 1 with the route fix
+---------------------------------------
+
+Q13 ran in the folder of G2, checked out at de868d5, whose base and revision
+B ``final.def`` files are byte for byte Q12's. ``make mf1 mf1-synth`` rebuilt
+both metal-fix databases with the route fix: round 2 released ``_00110_``
+alone, and round 3 ended with no violation on both parents. The two
+sign-offs then ran with ``--record``, followed by the metal-fix scripts of
+``make signoff`` (power breakdown, equivalence, floorplan, routed area, scan
+shift, changed layers, new logic, port paths and clock report):
+
+::
+
+   SIGNOFF PASS hematite_acq_mf1: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS hematite_acq_eco_mf1: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  frozen       15 of 15 items passed (both)
+   LAYERS changed Metal1 Metal2 Metal3 Via1 Via2 (both)
+   CLOCK MISS core_clk flip-flop spread 0.403 ns over 0.350 ns (both, the parents' tree)
+
+Each fix used 19 spare cells and rerouted 53 nets, with no cell changed or
+added. The worst paths through its new logic have +1.715 ns of setup and
++0.301 ns of hold. Every script passed except the clock report, which
+misses as on the parents. Q12's changed-layers report had named Via3 and
+Metal4 as changed, but it is a report and does not fail, so only the
+frozen check stopped that database.
+
+Before and after
+----------------
+
+Release 1.3 (run Q11, commit bad9385) against main (Q12 for the base and
+revision B, Q13 for the metal fixes). Power, slack and IR drop come from the
+sign-off, port slack from the port-path script on the sign-off's
+parasitics, the clock figures from the clock report on the final database
+at the slow corner.
+
+==========================================  =================  =================  =================  =================
+figure                                      base               revision B         MF1 on base        MF1 on rev. B
+==========================================  =================  =================  =================  =================
+power, mW, Q11                              48.356             48.357             48.358             48.359
+power, mW, Q12 / Q13                        48.339             48.339             48.341             48.342
+clock network, mW, Q11 / Q12                8.122 / 7.998      8.123 / 7.999      8.124 / 8.001      8.124 / 8.001
+setup func, shift, ns, Q11                  +0.153, +4.084     +0.153, +4.084     +0.143, +3.481     +0.143, +3.481
+setup func, shift, ns, Q12 / Q13            +0.177, +0.946     +0.177, +0.946     +0.177, +0.946     +0.177, +0.946
+hold, ns, Q11 / Q12                         +0.063 / +0.063    +0.063 / +0.063    +0.063 / +0.063    +0.063 / +0.063
+AXI4-Lite in, setup, Q11 / Q12              +1.754 / +1.488    +1.754 / +1.488    +1.151 / +1.363    +1.151 / +1.363
+pred_ready in, setup, Q11 / Q12             +1.345 / +1.196    +0.331 / +0.203    +1.318 / +1.176    +0.302 / +0.191
+sample stream in, hold, Q11 / Q12           +0.108 / +0.113    same               same               same
+core_clk latest, flop spread, Q11           2.483, 0.287       same tree          same tree          same tree
+core_clk latest, flop spread, Q12           2.572, 0.403       same tree          same tree          same tree
+IR drop, Q11 / Q12                          0.107% / 0.121%    same               same               same
+routed utilization, Q11 / Q12               55.721% / 55.818%  same               same               same
+placed cells, Q11 / Q12                     54,361 / 54,974    same               same               same
+==========================================  =================  =================  =================  =================
+
+The setup slack in the shift mode fell from +4.084 ns to +0.946 ns because
+its worst path now runs from the window headers into ``grid_window`` under
+the 8.696 ns bound of the smp crossing, which the window comparison
+lengthens. Every port keeps +0.10 ns or more against its own budget; the
+thinnest are the sample stream's hold (+0.113 ns) and revision B's
+``pred_ready`` setup with metal fix 1 (+0.191 ns).
+
+Not done
+--------
+
+- The clock report's flip-flop spread (0.403 ns against 0.35 ns) is open,
+  with its row in ``signoff/pending``, so neither Q12 nor Q13 ends with every
+  project script passing.
+- Q12 and Q13 are two runs, not one ``make signoff``: the metal-fix sign-offs
+  of Q12 were stopped after their frozen check failed.
+- The bench runs were taken with one seed each.

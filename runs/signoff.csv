@@ -33,33 +33,33 @@ hematite_acq_eco,timed_endpoints,52561
 hematite_acq_eco,wire_length_um,3.66916e+06
 hematite_acq_eco_mf1,bench_grid_cycles,65566
 hematite_acq_eco_mf1,bench_lanes,3
-hematite_acq_eco_mf1,cell_area_um2,993250
+hematite_acq_eco_mf1,cell_area_um2,997768
 hematite_acq_eco_mf1,core_area_um2,4.68496e+06
 hematite_acq_eco_mf1,die_area_um2,4.78199e+06
-hematite_acq_eco_mf1,excepted_endpoints,21404
+hematite_acq_eco_mf1,excepted_endpoints,20376
 hematite_acq_eco_mf1,exceptions,18
-hematite_acq_eco_mf1,hold_slack_ns,0.062649
+hematite_acq_eco_mf1,hold_slack_ns,0.063133
 hematite_acq_eco_mf1,hypotheses_per_lane_cycle,0.999542
 hematite_acq_eco_mf1,max_delays_ns,28.696
 hematite_acq_eco_mf1,period_ns,8.696
-hematite_acq_eco_mf1,power_mw,48.3586
-hematite_acq_eco_mf1,setup_slack_ns,0.143451
-hematite_acq_eco_mf1,synth_cells,44229
-hematite_acq_eco_mf1,timed_endpoints,53609
-hematite_acq_eco_mf1,wire_length_um,3.41257e+06
+hematite_acq_eco_mf1,power_mw,48.3416
+hematite_acq_eco_mf1,setup_slack_ns,0.176924
+hematite_acq_eco_mf1,synth_cells,44500
+hematite_acq_eco_mf1,timed_endpoints,52561
+hematite_acq_eco_mf1,wire_length_um,3.67351e+06
 hematite_acq_mf1,bench_grid_cycles,65566
 hematite_acq_mf1,bench_lanes,3
-hematite_acq_mf1,cell_area_um2,993250
+hematite_acq_mf1,cell_area_um2,997768
 hematite_acq_mf1,core_area_um2,4.68496e+06
 hematite_acq_mf1,die_area_um2,4.78199e+06
-hematite_acq_mf1,excepted_endpoints,21404
+hematite_acq_mf1,excepted_endpoints,20376
 hematite_acq_mf1,exceptions,18
-hematite_acq_mf1,hold_slack_ns,0.062649
+hematite_acq_mf1,hold_slack_ns,0.063133
 hematite_acq_mf1,hypotheses_per_lane_cycle,0.999542
 hematite_acq_mf1,max_delays_ns,28.696
 hematite_acq_mf1,period_ns,8.696
-hematite_acq_mf1,power_mw,48.3577
-hematite_acq_mf1,setup_slack_ns,0.143451
-hematite_acq_mf1,synth_cells,44229
-hematite_acq_mf1,timed_endpoints,53609
-hematite_acq_mf1,wire_length_um,3.40072e+06
+hematite_acq_mf1,power_mw,48.3411
+hematite_acq_mf1,setup_slack_ns,0.176958
+hematite_acq_mf1,synth_cells,44500
+hematite_acq_mf1,timed_endpoints,52561
+hematite_acq_mf1,wire_length_um,3.66808e+06

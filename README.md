@@ -10,15 +10,96 @@ per beam and slot to predict the next burst. It is one flat block,
 
 <img src="doc/layout.png" width="480" alt="Routed base layout">
 
-The picture is the routed base layout of release 1.3, from run Q11 (commit
-bad9385): the buffer bank in the west with its two channels, the
-grid-metric row on the north edge, the tracker memory on the south edge,
-the lanes in stripes in the east region and the register block, writer and
-sequencer in the north-west, with the metric unit in its band under the
-grid row. `doc/gates.png` marks the 199 clock gates (yellow) and the 33
-spare clusters (green) of the same database. The twelve delay-line bank
-gates have a highlight of their own, which at this scale is hard to tell
-from the others; `scripts/gates_picture.tcl` counts them.
+The picture is the routed base layout of run Q12 (commit 0507195): the
+buffer bank in the west with its two channels, the grid-metric row on the
+north edge, the tracker memory on the south edge, the lanes in stripes in
+the east region and the register block, writer and sequencer in the
+north-west, with the metric unit in its band under the grid row.
+`doc/gates.png` marks the 199 clock gates (yellow) and the 33 spare clusters
+(green) of the same database. The twelve delay-line bank gates have a
+highlight of their own, which at this scale is hard to tell from the
+others; `scripts/gates_picture.tcl` counts them.
+
+## Main: resets of one domain alone (not signed off)
+
+Main mends three faults at a reset of one domain alone, each where one
+domain cleared state that another still read (`runs/reset_mends.rst`):
+
+- An `OVERRUN` read in the first cycles after an axi reset alone returned 0,
+  because the register block's overrun synchronizer was reset. It now has no
+  reset.
+- After a long core reset the newer of a channel's two full halves could be
+  searched first, because the order was kept in a flag that the core reset
+  cleared. The sequencer now compares the halves' window numbers.
+- An smp reset right after a hand-over cleared the window header that the
+  core could still take, and a grid with B = 0 was then counted with a
+  window number that no half held. The headers now have no reset, and a
+  grid counts only while it is live.
+
+The testbench has a run for each (`+test=axi_reset_overrun`,
+`+test=core_reset_long`, `+test=smp_reset_handover`), and each fails on the
+RTL before the mend. The interface now also gives the acceptance cycles of
+the AXI4-Lite port, the answer time of memory reads, the latency of `CTRL`
+and bounds for the restart handshakes.
+
+The layout was built anew. The timing-driven placement now also makes room
+for wires (run G2), since the new netlist left two gcell edges over capacity
+(run G1), and the metal fix route no longer releases a net that has wiring
+above Metal3 (run Q13), since in run Q12 one such net lost a Via3. Run Q12
+(`make signoff SIGNOFF_FLAGS=--record` on a clean clone of 0507195) gave
+SIGNOFF PASS for `hematite_acq` and `hematite_acq_eco`, and run Q13, in a
+folder whose base and revision B are byte for byte Q12's, rebuilt metal fix
+1 with the route fix of de868d5 and gave SIGNOFF PASS for `hematite_acq_mf1` and `hematite_acq_eco_mf1`, with the frozen check passing 15 of 15 on both. `runs/signoff.csv`
+holds the record of both runs.
+
+Main is not signed off, because one project script fails: the clock report
+on the final base and revision B reads a core_clk flip-flop spread of 0.403
+ns against the 0.35 ns of review item P3. Two gated leaves
+(`u_sequencer.hyp_freq[43:38]` and `u_metric.best_metric[5:0]`) arrive 0.07
+ns after every other flop, and without them the spread is 0.327 ns. The
+sign-off's own skew bar passes (0.427 ns against 0.6 ns). The miss stands in
+`signoff/pending`. Its fix is an ECO on the routed base followed by revision
+B, metal fix 1 and the four sign-offs, which did not fit these runs.
+Release 1.3 (commit 7265ea8) stays the delivered release, and it still has
+the three faults.
+
+## Targets and results, main (runs Q12 and Q13)
+
+Figures of the base and revision B come from run Q12 (commit 0507195),
+those of metal fix 1 from run Q13 (commit de868d5). Port slack comes from
+the project's port-path session on the sign-off's parasitics, setup at the
+slow corner and hold at the fast one, against each database's own budgets.
+The clock rows come from the project's clock report on the final database
+at the slow corner, and the rest from the sign-off command.
+
+| Target | Specification or plan | Base | Revision B | MF1 on the base | MF1 on revision B |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks |
+| Power (workload, typical) | goal 65.6 mW or less on the base | 48.339 mW (48.356 in release 1.3) | 48.339 mW | 48.341 mW | 48.342 mW |
+| Switching, internal, leakage | | 16.167, 32.156, 0.016 mW | 16.168, 32.156, 0.016 mW | | |
+| Clock network | | 7.998 mW | 7.999 mW | | |
+| Setup, func, slow | +0.10 ns or more (plan) | +0.177 ns | +0.177 ns | +0.177 ns | +0.177 ns |
+| Setup, shift, slow | +0.10 ns or more (plan) | +0.946 ns | +0.946 ns | +0.946 ns | +0.946 ns |
+| Hold, every mode, fast | +0.05 ns or more (plan) | +0.063 ns | +0.063 ns | +0.063 ns | +0.063 ns |
+| Sample stream input delay | 10.0 ns, +0.10 ns or more | +12.970 ns, hold +0.113 ns | same | +12.970 ns, hold +0.113 ns | same |
+| AXI4-Lite input and output delay | 7.8 ns, +0.10 ns or more | +1.488 ns in, +7.286 ns out; hold +0.134, +0.185 ns | same | +1.363 ns in, +7.286 ns out; hold +0.134, +0.185 ns | same as MF1 on the base |
+| Prediction port input and output delay | 3.5 ns (base), 4.35 ns (revision B) | +1.196 ns in, +3.676 ns out; hold +0.261, +0.208 ns | +0.203 ns in, +2.739 ns out; hold +0.309, +0.227 ns | +1.176 ns in, +3.664 ns out; hold +0.267, +0.208 ns | +0.191 ns in, +2.718 ns out; hold +0.315, +0.227 ns |
+| Clock insertion | 3.0 ns or less | 2.572 ns latest arrival (core_clk, slow) | same tree | same tree | same tree |
+| Clock flip-flop spread (P3) | 0.35 ns or less | **0.403 ns core_clk, miss** (0.188 ns on the tree) | 0.403 ns, miss | 0.403 ns, miss | 0.403 ns, miss |
+| Clock skew per domain | 0.6 ns or less | 0.403 ns core_clk, 0.148 ns smp_clk, 0.148 ns axi_clk (slow); sign-off 0.427 ns | same | same tree | same tree |
+| core_clk and axi_clk mean insertion | within 0.15 ns | -0.126 ns (slow) | same | | |
+| Clock pin slew, typical | 150 ps or less | 110.1 ps (sign-off) | same | | |
+| Static IR drop per rail | 3% or less (2% in the block) | 0.121% (1.45 mV) | same | | |
+| Utilization | 56% on the routed design | 55.818%, routed-area script | 55.818% | | |
+| Placed cells | about 31,000 (plan) | 54,974 (44,392 synthesized) | 54,974 | | |
+| Cells by class | | 10,329 flip-flops, 2,512 clock buffers and inverters, 199 clock gates, 394 hold delay cells, 978 `scan_en` buffers, 977 ties, 396 spares | same | same, 19 spares used, 53 nets rerouted | same, 19 spares used, 53 nets rerouted |
+| Throughput, 196,608 / (grid_cycles x lanes) | at least 0.99 | 0.99954 (65,566 cycles, 3 lanes) | same netlist | same | same |
+| DRC and LVS | no marker | 0 markers (density not checked), LVS pass | same | same | same |
+| Coverage, lines and branches | 90% | 99.80%, 99.49% | same RTL | 99.80%, 99.49% (patched RTL) | same |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | same RTL | 26 of 30, 20 of 20 | same |
+| ECO: clock tree, SRAMs | unchanged | | unchanged (2,512 buffers and inverters, 199 gates, 2,714 clock nets, 13 SRAMs) | | |
+| Metal fix: frozen layers | Via3 to TopMetal2 unchanged against the parent | | | 15 of 15; Metal1 to Metal3, Via1 and Via2 changed | 15 of 15; the same layers changed |
+| Equivalence | proved | | with the base | with the patched RTL's synthesis | with the patched RTL's synthesis |
 
 ## Release 1.3: power recovery (delivered)
 
@@ -54,8 +135,9 @@ record (`runs/signoff.csv`) and is the release commit: `make release` on
 it, with Q11's databases and every stage up to date, gave SIGNOFF PASS with
 `--release` for all four configurations, the record check included (run
 RL6, `runs/release.rst`), and `make handoff` wrote the four hand-off
-folders from them (run H4, `runs/handoff.rst`). Later commits change only
-the documents and the run records.
+folders from them (run H4, `runs/handoff.rst`). The commits after it up to
+06f26f4 change only the documents and the run records, and those from
+d06579f on are the reset mends above.
 
 Figures by database, before and after, are in `runs/power_recovery.rst`
 (run Q11), the breakdown of the base in `runs/power_breakdown_q11.txt` and
@@ -63,6 +145,8 @@ the worst paths in `runs/paths/q11_*.txt`. `runs/index.rst` lists every
 run.
 
 ## Targets and results, release 1.3 (run Q11)
+
+Release 1.3 is the RTL and layout before the reset mends.
 
 Figures come from run Q11 (commit bad9385, a clean clone). Port slack comes
 from the project's port-path session on the sign-off's parasitics, setup at
@@ -228,8 +312,15 @@ Closed:
   recovery (P1 to P5).
 - Reference model and generated test cases (`model/`, `tests/cases/`).
 - RTL of every unit at full size, with 13 SRAM macros (`rtl/`), frozen at
-  commit 6faad83; metal fix 1's changes are patches in `eco/`.
-- Self-checking testbench with nine runs; coverage and mutants in CI.
+  commit 6faad83 and changed since by the phase banks and the reset mends
+  (d06579f); metal fix 1's changes are patches in `eco/`.
+- Self-checking testbench with twelve runs, the sign-off's maximum, among
+  them one for each reset mend; coverage and mutants in CI.
+- The three faults at a reset of one domain alone, mended in the RTL, each
+  with a bench run that fails without the mend (`runs/reset_mends.rst`),
+  and the interface's open points on the AXI4-Lite port, memory reads,
+  `CTRL`, capture enable, buffer order, grid completion and the restart
+  handshakes, with their bounds.
 - Constraints for the func and shift modes (`constraints/`).
 - Synthesis, floorplan at the fixed outline with spare clusters, power
   grid, scan, placement, clock trees, routing with repair on the extracted
@@ -243,7 +334,10 @@ Closed:
   proved equal to the patched RTL's synthesis.
 - Whole sign-off of all four databases in one `make signoff`: release 1.2
   gave SIGNOFF PASS for each (run Q5), and release 1.3 for each with all
-  52 steps and the lock check passing (run Q11, commit bad9385).
+  52 steps and the lock check passing (run Q11, commit bad9385). On main
+  the sign-off passes the base and revision B (run Q12) and metal fix 1
+  on both (run Q13), while the project's clock report misses its flip-flop
+  spread on all four (see Open).
 - Power recovery: a breakdown of the sign-off's power by unit and cell
   class (`make power-breakdown`), inferred clock gates merged into the plain
   synthesis (`scripts/merge_clock_gates.py`, with bad cases in CI), an
@@ -268,13 +362,29 @@ Closed:
   entries as plain flip-flops in shift-register segments of the chains
   (swap, stitcher, floorplan check and scan shift, in CI), and review items
   L1 to L4 in `doc/design_review.rst`.
-- The power goal: 48.356 mW on the base against 65.6 mW (run Q11), with
-  every margin of the plan kept on all four databases.
+- The power goal: 48.356 mW on the base against 65.6 mW (run Q11), and
+  48.339 mW on main (run Q12).
 - Metal fix 1's cones found by function on every synthesis, with a dry run
   and two broken netlists in CI, and its taps grown out of a driver's via
   stack where the driver's wiring leaves Metal3 at once (15 tap cases).
 
 Open:
+
+- The project's clock report on the final base and revision B of main
+  misses review item P3's flip-flop spread: 0.403 ns against 0.35 ns (run
+  Q12, `signoff/pending`), so `make signoff` fails that step and main is not
+  signed off. The two late gated leaves are named above. An ECO on the
+  routed base and a new sign-off of all four databases are needed.
+- The bench's weaknesses for the reset mends: the four kept overrun counts
+  are all 1, so a read that returned another channel's count would pass;
+  the window comparison is not taken through the 16-bit wrap (it would need
+  65,536 windows); the smp reset sweep places its resets from the full
+  flag's latency in today's RTL, which the interface does not state, and
+  it cannot tell a half that was taken and aborted from one never taken.
+- The placement was made routability-driven for the new netlist (run G2),
+  and the worst clock branches and the port paths moved with it. Its
+  effect on power and the clock tree was not separated from that of the
+  RTL change.
 
 - The capture writer's 690 enabled bits (1.14 mW) get no clock gate from
   synthesis while the test-mode bypass multiplexer of the `smp_clk` reset
@@ -286,10 +396,10 @@ Open:
   kind of multiplexer was not found.
 - Mutant survivors 1, 9, 11 and 26 have no test, because no port can see
   them (`runs/mutants.rst`); the patched RTL of metal fix 1 leaves the same
-  four. With the phase banks the draw numbers them 2, 8, 11 and 28, the same
-  four mutations, and none lies in the new lane logic (CI on f4281d3, run
-  Q11).
-- The placed size is 54,361 cells (run Q11; 48,705 in Q8), 396 of them
+  four. With the phase banks the draw numbered them 2, 8, 11 and 28 (run
+  Q11), and with the reset mends 2, 8, 11 and 27, the same four mutations
+  (`make bench` on aef1cb3 and run Q12).
+- The placed size is 54,974 cells on main (run Q12; 54,361 in Q11), 396 of them
   spares, against the plan's "about 31,000"; the tap select adds 1,368
   AND-OR terms and 890 select buffers and inverters. No LANES value reaches
   the plan without cutting function.
@@ -333,10 +443,10 @@ placed DEF, the floorplan check with its bad cases, the tracker saturation
 simulation on the patched and on the base tracker, the tap cases of the
 metal fix route, and the good and bad cases of the power breakdown, the
 clock-gate merge and the worst-path excerpts, and ends with a
-`N passed, N failed` line of 17 steps. It passed 17 of 17 in 743 s on a
-clean clone of 1fe0d15 with an empty HOME, while the release bars of run
-RL6 shared the machine; the commits after 1fe0d15 change only the README
-and the run records.
+`N passed, N failed` line of 17 steps. It passed 17 of 17 in 825 s on a
+clean clone of 1c13018 with an empty HOME (and in 944 s on de868d5), while
+the metal fix sign-offs of run Q13 shared the machine; the commits after
+1c13018 change only the README, the run records and the sign-off record.
 The revision B and metal fix checks need the routed base, so they run in
 `make signoff`.
 
