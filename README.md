@@ -56,7 +56,7 @@ Main is not signed off, because one project script fails: the clock report
 on the final base and revision B reads a core_clk flip-flop spread of 0.403
 ns against the 0.35 ns of review item P3. Two gated leaves
 (`u_sequencer.hyp_freq[43:38]` and `u_metric.best_metric[5:0]`) arrive 0.07
-ns after every other flop, and without them the spread is 0.327 ns. The
+ns after the next latest flop, and without them the spread is 0.327 ns. The
 sign-off's own skew bar passes (0.427 ns against 0.6 ns). The miss stands in
 `signoff/pending`. Its fix is an ECO on the routed base followed by revision
 B, metal fix 1 and the four sign-offs, which did not fit these runs.
