@@ -1,4 +1,4 @@
-.PHONY: cts route finish clock-report clock-report-final
+.PHONY: cts route clock-mend finish clock-report clock-report-final
 
 CORNERS := slow typ fast
 
@@ -24,6 +24,18 @@ $(ROUTE_DB) $(LAYOUT_DIR)/route.def &: $(STAMPS)/route.sha
 
 route: $(ROUTE_DB)
 
+# CLOCK LEAF MEND
+# An ECO on the routed database, judged at the slow corner alone.
+CLOCK_MEND_DB := $(LAYOUT_DIR)/clock_mend.odb
+STAMP_INPUTS_clock-mend = $(ROUTE_DB) constraints/func.sdc flow/config.tcl flow/corner.tcl flow/clock_mend.tcl
+STAMP_COMMAND_clock-mend = CORNER=slow $(LAYOUT_COMMAND) flow/clock_mend.tcl
+$(STAMPS)/clock-mend.sha: $(ROUTE_DB)
+
+$(CLOCK_MEND_DB) $(LAYOUT_DIR)/clock_mend.def &: $(STAMPS)/clock-mend.sha
+	CORNER=slow BUILD_DIR=$(LAYOUT_DIR) $(call layout,flow/clock_mend.tcl,$(LAYOUT_DIR)/clock_mend.log)
+
+clock-mend: $(CLOCK_MEND_DB)
+
 # FINAL DATABASE AND VIEWS
 # The GDS is streamed from the final DEF with the kit's layouts of the cells
 # and SRAMs. Each timing view and SPEF comes from a session of its own corner.
@@ -31,13 +43,13 @@ FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
 VIEWS_DIR := $(LAYOUT_DIR)/views
 FINISH_SCRIPTS := flow/config.tcl flow/load.tcl flow/corner.tcl flow/finish.tcl flow/views.tcl flow/stream_gds.py
-STAMP_INPUTS_finish = $(ROUTE_DB) constraints/func.sdc $(FINISH_SCRIPTS)
-STAMP_COMMAND_finish = $(LAYOUT_COMMAND) flow/finish.tcl flow/views.tcl $(CORNERS); $(PYTHON_EXE) flow/stream_gds.py
-$(STAMPS)/finish.sha: $(ROUTE_DB)
+STAMP_INPUTS_finish = $(CLOCK_MEND_DB) constraints/func.sdc $(FINISH_SCRIPTS)
+STAMP_COMMAND_finish = ROUTED_DB=clock_mend.odb $(LAYOUT_COMMAND) flow/finish.tcl flow/views.tcl $(CORNERS); $(PYTHON_EXE) flow/stream_gds.py
+$(STAMPS)/finish.sha: $(CLOCK_MEND_DB)
 
 $(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/finish.sha
 	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with the klayout module"; exit 1; }
-	BUILD_DIR=$(LAYOUT_DIR) $(call layout,flow/finish.tcl,$(LAYOUT_DIR)/finish.log)
+	ROUTED_DB=clock_mend.odb BUILD_DIR=$(LAYOUT_DIR) $(call layout,flow/finish.tcl,$(LAYOUT_DIR)/finish.log)
 	$(foreach corner,$(CORNERS),CORNER=$(corner) SDC=$(VIEWS_DIR)/timing_view.sdc BUILD_DIR=$(LAYOUT_DIR) \
 	  $(call layout,flow/views.tcl,$(LAYOUT_DIR)/views_$(corner).log) &&) true
 	$(PYTHON_EXE) flow/stream_gds.py $(FINAL_DEF) $(FINAL_GDS) --top $(DESIGN) > $(LAYOUT_DIR)/stream.log 2>&1 || \

@@ -1,4 +1,8 @@
+# The routed database: the base's comes from the clock leaf mend.
 set input_db route.odb
+if {[info exists ::env(ROUTED_DB)]} {
+  set input_db $::env(ROUTED_DB)
+}
 set ::clock_tree_built 1
 source [file dirname [file normalize [info script]]]/load.tcl
 set views_dir $build_dir/views
