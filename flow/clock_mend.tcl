@@ -10,8 +10,8 @@ file mkdir $build_dir/reports
 # placement wires the spread is about 0.19 ns, but the routed trunk of
 # core_clk carries 4.1 mm of wire to seven tree buffers, and the branches
 # under it come out 0.2 ns later once extracted. The latest flip-flops there
-# sit behind a tree buffer that drives nothing but clock gates, a stage more
-# than any other gated branch has, since each gate drives its own leaf buffer.
+# sit behind a tree buffer that drives nothing but clock gates, one stage
+# deeper than the gates beside them, and each gate drives its own leaf buffer.
 # Such a buffer is taken out, and its gates hang on the net above, wherever
 # that net stays within the cells' fanout limit of 8. Only flip-flops beyond
 # the target count, so the rest of the tree keeps its routes.
