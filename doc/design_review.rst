@@ -317,7 +317,10 @@ they come.
        macros, a leaf buffer below every gate, and skew, insertion and
        typical clock slew read after the tree, before routing.
      - The clock report on the tree in ``make signoff``
-       (``clock-report-tree``, runs W11, Q7 and Q8)
+       (``clock-report-tree``, runs W11, Q7 and Q8), and on each final
+       database (``clock-report``), where the clock leaf mend on the routed
+       base takes out a tree buffer that drives only gates above flip-flops
+       beyond the spread (``flow/clock_mend.tcl``, runs M1 and Q14)
    * - P4
      - Port registers are enabled banks. Gated, their clock moves away from
        the mean arrival that the port budgets count from, and revision B and

@@ -801,3 +801,36 @@ ideal clocks before the tree. Area is the standard-cell area without fill.
      - 0, base and revision B
      - 54,974 cells, 55.818%; 48.339 mW
      - reset_mends
+   * - Q13 metal fix 1 with the route fix
+     - de868d5 (G2's folder, base and revision B byte for byte Q12's)
+     - 3
+     - SIGNOFF PASS for both metal fix databases, frozen 15 of 15; clock report missed the flop spread as on the parents (0.403 ns)
+     - +0.177 (sign-off)
+     - 0
+     - +0.063 (fast)
+     - 0
+     - 0, both metal fixes
+     - 19 spares used, 53 nets rerouted each; 48.341, 48.342 mW
+     - reset_mends
+   * - M1 clock leaf mend
+     - e98c546 (Q12's folder, route up to date)
+     - 3
+     - mend on the routed base (one gate-only tree buffer out), final database, views; clock report passed at all three corners, core_clk flop spread 0.327, 0.295, 0.272 ns
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router, one net rerouted)
+     - 
+     - reset_mends
+   * - Q14 four databases, clock leaf mend
+     - 4bcfba1 (clean clone)
+     - 3
+     - SIGNOFF PASS for all four with ``--record``; all 52 steps passed, the clock report at 0.327 ns flop spread
+     - +0.274 base, +0.231 revision B, +0.216 metal fix 1 on revision B (sign-off)
+     - 0
+     - +0.063 (fast)
+     - 0
+     - 0, all four
+     - 54,973 cells, 55.817%; 48.334 mW
+     - reset_mends

@@ -2,10 +2,10 @@ Resets of one domain alone
 ==========================
 
 Three faults showed at a reset of one domain alone, each where one domain
-cleared or lost state that another domain still read. We mended all three in
-the RTL (commit d06579f), added a bench run for each (commits d4c2180,
-fcda295 and e427a51), laid out the four databases again and signed them off
-in run Q12.
+cleared or lost state that another domain still read. The RTL mends all
+three (commit d06579f), the bench has a run for each (commits d4c2180,
+fcda295 and e427a51), and the four databases were laid out again and signed
+off in run Q14, after a clock leaf mend on the routed base (run M1).
 
 Faults and fixes
 ----------------
@@ -107,7 +107,7 @@ In the second wave the frozen check of both metal-fix databases failed::
 The metal fix's route had released net ``_00010_`` to a whole route in its
 second round, because it lay in a violation of the first. Its parent wiring
 has a Via3 and a Metal4 run, and the whole route may lay only Metal1 to
-Metal3, so it dropped them. We stopped both metal-fix sign-offs there, and
+Metal3, so it dropped them. Both metal-fix sign-offs were stopped there, and
 the route now keeps such a net held, as it keeps clock nets, and releases
 the held nets near it instead (commit de868d5).
 
@@ -126,10 +126,8 @@ flop (2.495 ns, in the buffer bank). Without those two leaves the spread is
 y 1,372 um, so the lateness comes from above the gates and not from the leaf
 wires. Where on the way down it arises was not traced. The sign-off's clock
 check passes (skew 0.427 ns against 0.6 ns). The miss
-stands in ``signoff/pending`` under the script's name. A fix needs an ECO
-on the routed base (stronger drivers or a rebalanced tree for those two
-leaves, ``repair_clock_tree``), then revision B, the metal fixes and all four
-sign-offs again, which did not fit this run.
+stood in ``signoff/pending`` under the script's name until the clock leaf
+mend below (run M1) and run Q14.
 
 Every other step of Q12 passed on the base and revision B, the project's
 scripts among them: port paths, clock offset, exception endpoints, scan
@@ -162,32 +160,125 @@ misses as on the parents. Q12's changed-layers report had named Via3 and
 Metal4 as changed, but it is a report and does not fail, so only the
 frozen check stopped that database.
 
+Clock leaf mend (run M1)
+------------------------
+
+The trace of Q12's final base at the slow corner, one corner loaded with the
+view's parasitics as the clock report loads them, found where the two leaves
+lose their time. Both gates, ``clockgate$_103`` (sequencer) and
+``clockgate$_88`` (metric unit), hang on ``clkbuf_leaf_35_core_clk``, a
+``sg13g2_buf_2`` that drives nothing but those two gates, under
+``clkbuf_leaf_22_core_clk``. The six other gates under that buffer hang on
+it directly, so these two sat one stage deeper than their neighbours, and
+that stage took 0.189 ns. Above them the trunk net
+``clknet_2_0__f_core_clk`` runs 4.1 mm of wire from one ``sg13g2_buf_16``
+to seven tree buffers, and its wire to ``clkbuf_leaf_7_core_clk`` took
+0.155 ns on the extracted wires against 0.054 ns on the tree's placement
+estimates (slew 0.334 against 0.203 ns). That is why the tree stage read a
+spread of 0.188 ns and the final database 0.403 ns:
+
+::
+
+   database         wire to clkbuf_leaf_7  clkbuf_leaf_35  latest flop (rise)
+   tree, cts.odb    0.054 ns               0.163 ns        2.291 ns
+   final, Q12       0.155 ns               0.189 ns        2.567 ns
+
+(wire and buffer delays from the falling-edge trace, arrival as the clock
+report reads it).
+
+``flow/clock_mend.tcl`` is a stage of its own on the routed base, between
+the route and the final database (``make clock-mend``). At the slow corner
+alone, on its own extraction, it takes each flip-flop later than the 0.35 ns
+target over the earliest one of its clock, walks up its clock path to the
+first buffer that drives only clock gates and whose input net keeps within
+the fanout limit of 8 with the gates moved up, takes that buffer out, hangs
+the gates on its input net and routes that net again. Flip-flops beyond the
+target with no such buffer above them are listed and left to the clock
+report. On Q12's routed database it took out ``clkbuf_leaf_35_core_clk``
+alone; ``clknet_leaf_22_core_clk`` then drives eight gates and was the only
+net routed again (the detailed route took 3 s, with no violation and no
+antenna):
+
+::
+
+   CLOCK MEND core_clk flip-flop spread 0.403 ns before
+   CLOCK MEND u_metric.best_metric[3]$_DFFE_PP0P_/CLK at 2.572 ns: clkbuf_leaf_35_core_clk comes out
+   CLOCK MEND 1 buffers out, nets routed again: clknet_leaf_22_core_clk
+   CLOCK MEND core_clk flip-flop spread 0.327 ns after
+
+Run M1 was ``make clock-report-final`` at e98c546 in Q12's folder, where the
+route stage was up to date, so it ran the mend, the final database, the
+views and the clock report. The clock report passed at all three corners:
+
+::
+
+   CLOCK core_clk      8703     2.168     2.310     2.495     0.327     0.327     82 +0.038/+0.105   (slow)
+   CLOCK core_clk      8703     1.426     1.537     1.722     0.295     0.295     82 +0.086/+0.131   (typ)
+   CLOCK core_clk      8703     0.995     1.084     1.267     0.272     0.272     82 +0.120/+0.151   (fast)
+   CLOCK PASS
+
+The latest flops are now those of ``u_bank.g_half[2].sample`` (2.495 ns),
+under a gate with a tree of three stages below it, so the mend leaves
+0.023 ns of the target at the slow corner. The pending row was taken out
+(4bcfba1).
+
+Run Q14: whole sign-off of 4bcfba1
+----------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=5`` on a clean clone of
+4bcfba1 rebuilt every stage. Its route database is byte for byte Q12's, and
+its mended database byte for byte M1's. All 52 steps passed in 3 h 28 min:
+
+::
+
+   PASS sign-off, SIGNOFF PASS hematite_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS sign-off-eco, SIGNOFF PASS hematite_acq_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS sign-off-mf1, SIGNOFF PASS hematite_acq_mf1: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS sign-off-eco-mf1, SIGNOFF PASS hematite_acq_eco_mf1: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  frozen       15 of 15 items passed (both metal fixes)
+   CLOCK core_clk      8703     2.168     2.310     2.495     0.327     0.327     82 +0.038/+0.105   (base, slow)
+   CLOCK PASS (all four databases, all three corners)
+   LAYERS changed Metal1 Metal2 Metal3 Via1 Via2 (both metal fixes)
+
+Each metal fix used 19 spare cells and rerouted 53 nets. The worst paths
+through its new logic have +1.714 ns of setup and +0.301 ns of hold.
+Revision B moved 66 port buffers and rerouted 132 nets, with 2,511 clock
+buffers and inverters, 199 gates, 2,713 clock nets and 13 SRAMs unchanged
+against the base. ``runs/signoff.csv`` holds the record, ``runs/paths/q14_*``
+the worst paths, and the pictures in ``doc/`` are drawn from Q14's base and
+revision B.
+
+The worst functional setup path of the base was
+``u_metric.best_metric[0]`` to ``best_metric[6]`` in Q12 (+0.177 ns), with
+both ends behind the late leaf. It is now ``best_metric[0]`` to itself
+(+0.274 ns). The sign-off's own clock skew fell from 0.427 to 0.356 ns.
+
 Before and after
 ----------------
 
-Release 1.3 (run Q11, commit bad9385) against main (Q12 for the base and
-revision B, Q13 for the metal fixes). Power, slack and IR drop come from the
-sign-off, port slack from the port-path script on the sign-off's
-parasitics, the clock figures from the clock report on the final database
-at the slow corner.
+Release 1.3 (run Q11, commit bad9385) against main (run Q14, commit
+4bcfba1). Power, slack and IR drop come from the sign-off, port slack from
+the port-path script on the sign-off's parasitics, the clock figures from
+the clock report on the final database at the slow corner.
 
 ==========================================  =================  =================  =================  =================
 figure                                      base               revision B         MF1 on base        MF1 on rev. B
 ==========================================  =================  =================  =================  =================
 power, mW, Q11                              48.356             48.357             48.358             48.359
-power, mW, Q12 / Q13                        48.339             48.339             48.341             48.342
-clock network, mW, Q11 / Q12                8.122 / 7.998      8.123 / 7.999      8.124 / 8.001      8.124 / 8.001
+power, mW, Q14                              48.334             48.334             48.336             48.336
+clock network, mW, Q11 / Q14                8.122 / 7.993      8.123 / 7.994      8.124 / 7.995      8.124 / 7.996
 setup func, shift, ns, Q11                  +0.153, +4.084     +0.153, +4.084     +0.143, +3.481     +0.143, +3.481
-setup func, shift, ns, Q12 / Q13            +0.177, +0.946     +0.177, +0.946     +0.177, +0.946     +0.177, +0.946
-hold, ns, Q11 / Q12                         +0.063 / +0.063    +0.063 / +0.063    +0.063 / +0.063    +0.063 / +0.063
-AXI4-Lite in, setup, Q11 / Q12              +1.754 / +1.488    +1.754 / +1.488    +1.151 / +1.363    +1.151 / +1.363
-pred_ready in, setup, Q11 / Q12             +1.345 / +1.196    +0.331 / +0.203    +1.318 / +1.176    +0.302 / +0.191
-sample stream in, hold, Q11 / Q12           +0.108 / +0.113    same               same               same
+setup func, shift, ns, Q14                  +0.274, +0.946     +0.231, +0.946     +0.274, +0.946     +0.216, +0.946
+hold, ns, Q11 / Q14                         +0.063 / +0.063    +0.063 / +0.063    +0.063 / +0.063    +0.063 / +0.063
+AXI4-Lite in, setup, Q11 / Q14              +1.754 / +1.488    +1.754 / +1.488    +1.151 / +1.363    +1.151 / +1.363
+pred_ready in, setup, Q11 / Q14             +1.345 / +1.198    +0.331 / +0.237    +1.318 / +1.180    +0.302 / +0.218
+sample stream in, hold, Q11 / Q14           +0.108 / +0.113    same               same               same
 core_clk latest, flop spread, Q11           2.483, 0.287       same tree          same tree          same tree
 core_clk latest, flop spread, Q12           2.572, 0.403       same tree          same tree          same tree
-IR drop, Q11 / Q12                          0.107% / 0.121%    same               same               same
-routed utilization, Q11 / Q12               55.721% / 55.818%  same               same               same
-placed cells, Q11 / Q12                     54,361 / 54,974    same               same               same
+core_clk latest, flop spread, Q14           2.495, 0.327       same tree          same tree          same tree
+IR drop, Q11 / Q14                          0.107% / 0.121%    same               same               same
+routed utilization, Q11 / Q14               55.721% / 55.817%  same               same               same
+placed cells, Q11 / Q14                     54,361 / 54,973    same               same               same
 ==========================================  =================  =================  =================  =================
 
 The setup slack in the shift mode fell from +4.084 ns to +0.946 ns because
@@ -195,14 +286,13 @@ its worst path now runs from the window headers into ``grid_window`` under
 the 8.696 ns bound of the smp crossing, which the window comparison
 lengthens. Every port keeps +0.10 ns or more against its own budget; the
 thinnest are the sample stream's hold (+0.113 ns) and revision B's
-``pred_ready`` setup with metal fix 1 (+0.191 ns).
+``pred_ready`` setup with metal fix 1 (+0.218 ns).
 
 Not done
 --------
 
-- The clock report's flip-flop spread (0.403 ns against 0.35 ns) is open,
-  with its row in ``signoff/pending``, so neither Q12 nor Q13 ends with every
-  project script passing.
-- Q12 and Q13 are two runs, not one ``make signoff``: the metal-fix sign-offs
-  of Q12 were stopped after their frozen check failed.
+- The core_clk flip-flop spread keeps 0.023 ns of the 0.35 ns target at the
+  slow corner (Q14). The flops of ``u_bank.g_half[2].sample`` now set it.
+  The mend acts only on flops beyond the target, and a trial session with
+  an aim of 0.30 ns found no gate-only buffer above these.
 - The bench runs were taken with one seed each.

@@ -10,7 +10,7 @@ per beam and slot to predict the next burst. It is one flat block,
 
 <img src="doc/layout.png" width="480" alt="Routed base layout">
 
-The picture is the routed base layout of run Q12 (commit 0507195): the
+The picture is the routed base layout of run Q14 (commit 4bcfba1): the
 buffer bank in the west with its two channels, the grid-metric row on the
 north edge, the tracker memory on the south edge, the lanes in stripes in
 the east region and the register block, writer and sequencer in the
@@ -20,7 +20,7 @@ north-west, with the metric unit in its band under the grid row.
 highlight of their own, which at this scale is hard to tell from the
 others; `scripts/gates_picture.tcl` counts them.
 
-## Main: resets of one domain alone (not signed off)
+## Main: resets of one domain alone (signed off, run Q14)
 
 Main mends three faults at a reset of one domain alone, each where one
 domain cleared state that another still read (`runs/reset_mends.rst`):
@@ -45,59 +45,57 @@ and bounds for the restart handshakes.
 The layout was built anew. The timing-driven placement now also makes room
 for wires (run G2), since the new netlist left two gcell edges over capacity
 (run G1), and the metal fix route no longer releases a net that has wiring
-above Metal3 (run Q13), since in run Q12 one such net lost a Via3. Run Q12
-(`make signoff SIGNOFF_FLAGS=--record` on a clean clone of 0507195) gave
-SIGNOFF PASS for `hematite_acq` and `hematite_acq_eco`, and run Q13, in a
-folder whose base and revision B are byte for byte Q12's, rebuilt metal fix
-1 with the route fix of de868d5 and gave SIGNOFF PASS for `hematite_acq_mf1` and `hematite_acq_eco_mf1`, with the frozen check passing 15 of 15 on both. `runs/signoff.csv`
-holds the record of both runs.
+above Metal3 (run Q13), since in run Q12 one such net lost a Via3. A clock
+leaf mend on the routed base (`flow/clock_mend.tcl`, run M1) takes out a
+tree buffer that fed only two clock gates, one stage deeper than the gates
+beside them: on Q12's layout their flops arrived 0.07 ns after all others
+and the project's clock report read a core_clk flip-flop spread of 0.403 ns
+against the 0.35 ns of review item P3. After the mend it reads 0.327 ns.
 
-Main is not signed off, because one project script fails: the clock report
-on the final base and revision B reads a core_clk flip-flop spread of 0.403
-ns against the 0.35 ns of review item P3. Two gated leaves
-(`u_sequencer.hyp_freq[43:38]` and `u_metric.best_metric[5:0]`) arrive 0.07
-ns after the next latest flop, and without them the spread is 0.327 ns. The
-sign-off's own skew bar passes (0.427 ns against 0.6 ns). The miss stands in
-`signoff/pending`. Its fix is an ECO on the routed base followed by revision
-B, metal fix 1 and the four sign-offs, which did not fit these runs.
-Release 1.3 (commit 7265ea8) stays the delivered release, and it still has
-the three faults.
+Run Q14 (`make signoff SIGNOFF_FLAGS=--record` on a clean clone of
+4bcfba1) rebuilt the four databases and gave SIGNOFF PASS for
+`hematite_acq`, `hematite_acq_eco`, `hematite_acq_mf1` and
+`hematite_acq_eco_mf1`, with the lock check passing and all 52 steps of
+the run passing, the project's scripts among them. `runs/signoff.csv` holds
+its record. The commits after 4bcfba1 change a comment of the mend stage
+(whose database stays byte for byte Q14's), the README and the run
+records. No release was cut from main: release 1.3 (commit 7265ea8)
+stays the delivered release, and it still has the three faults.
 
-## Targets and results, main (runs Q12 and Q13)
+## Targets and results, main (run Q14)
 
-Figures of the base and revision B come from run Q12 (commit 0507195),
-those of metal fix 1 from run Q13 (commit de868d5). Port slack comes from
-the project's port-path session on the sign-off's parasitics, setup at the
-slow corner and hold at the fast one, against each database's own budgets.
-The clock rows come from the project's clock report on the final database
-at the slow corner, and the rest from the sign-off command.
+All figures come from run Q14 (commit 4bcfba1). Port slack comes from the
+project's port-path session on the sign-off's parasitics, setup at the slow
+corner and hold at the fast one, against each database's own budgets. The
+clock rows come from the project's clock report on the final database at
+the slow corner, and the rest from the sign-off command.
 
 | Target | Specification or plan | Base | Revision B | MF1 on the base | MF1 on revision B |
 |---|---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks |
-| Power (workload, typical) | goal 65.6 mW or less on the base | 48.339 mW (48.356 in release 1.3) | 48.339 mW | 48.341 mW | 48.342 mW |
-| Switching, internal, leakage | | 16.167, 32.156, 0.016 mW | 16.168, 32.156, 0.016 mW | | |
-| Clock network | | 7.998 mW | 7.999 mW | | |
-| Setup, func, slow | +0.10 ns or more (plan) | +0.177 ns | +0.177 ns | +0.177 ns | +0.177 ns |
+| Power (workload, typical) | goal 65.6 mW or less on the base | 48.334 mW (48.356 in release 1.3) | 48.334 mW | 48.336 mW | 48.336 mW |
+| Switching, internal, leakage | | 16.164, 32.153, 0.016 mW | 16.165, 32.153, 0.016 mW | | |
+| Clock network | | 7.993 mW | 7.994 mW | | |
+| Setup, func, slow | +0.10 ns or more (plan) | +0.274 ns | +0.231 ns | +0.274 ns | +0.216 ns |
 | Setup, shift, slow | +0.10 ns or more (plan) | +0.946 ns | +0.946 ns | +0.946 ns | +0.946 ns |
 | Hold, every mode, fast | +0.05 ns or more (plan) | +0.063 ns | +0.063 ns | +0.063 ns | +0.063 ns |
 | Sample stream input delay | 10.0 ns, +0.10 ns or more | +12.970 ns, hold +0.113 ns | same | +12.970 ns, hold +0.113 ns | same |
 | AXI4-Lite input and output delay | 7.8 ns, +0.10 ns or more | +1.488 ns in, +7.286 ns out; hold +0.134, +0.185 ns | same | +1.363 ns in, +7.286 ns out; hold +0.134, +0.185 ns | same as MF1 on the base |
-| Prediction port input and output delay | 3.5 ns (base), 4.35 ns (revision B) | +1.196 ns in, +3.676 ns out; hold +0.261, +0.208 ns | +0.203 ns in, +2.739 ns out; hold +0.309, +0.227 ns | +1.176 ns in, +3.664 ns out; hold +0.267, +0.208 ns | +0.191 ns in, +2.718 ns out; hold +0.315, +0.227 ns |
-| Clock insertion | 3.0 ns or less | 2.572 ns latest arrival (core_clk, slow) | same tree | same tree | same tree |
-| Clock flip-flop spread (P3) | 0.35 ns or less | **0.403 ns core_clk, miss** (0.188 ns on the tree) | 0.403 ns, miss | 0.403 ns, miss | 0.403 ns, miss |
-| Clock skew per domain | 0.6 ns or less | 0.403 ns core_clk, 0.148 ns smp_clk, 0.148 ns axi_clk (slow); sign-off 0.427 ns | same | same tree | same tree |
-| core_clk and axi_clk mean insertion | within 0.15 ns | -0.126 ns (slow) | same | | |
+| Prediction port input and output delay | 3.5 ns (base), 4.35 ns (revision B) | +1.198 ns in, +3.677 ns out; hold +0.261, +0.209 ns | +0.237 ns in, +2.715 ns out; hold +0.298, +0.225 ns | +1.180 ns in, +3.667 ns out; hold +0.266, +0.208 ns | +0.218 ns in, +2.704 ns out; hold +0.305, +0.227 ns |
+| Clock insertion | 3.0 ns or less | 2.536 ns latest arrival (axi_clk, slow); core_clk 2.495 ns | same tree | same tree | same tree |
+| Clock flip-flop spread (P3) | 0.35 ns or less | 0.327 ns core_clk (0.188 ns on the tree; 0.295 typical, 0.272 fast) | 0.327 ns | 0.327 ns | 0.327 ns |
+| Clock skew per domain | 0.6 ns or less | 0.327 ns core_clk, 0.148 ns smp_clk, 0.148 ns axi_clk (slow); sign-off 0.356 ns | same | same tree | same tree |
+| core_clk and axi_clk mean insertion | within 0.15 ns | -0.127 ns (slow) | same | | |
 | Clock pin slew, typical | 150 ps or less | 110.1 ps (sign-off) | same | | |
 | Static IR drop per rail | 3% or less (2% in the block) | 0.121% (1.45 mV) | same | | |
-| Utilization | 56% on the routed design | 55.818%, routed-area script | 55.818% | | |
-| Placed cells | about 31,000 (plan) | 54,974 (44,392 synthesized) | 54,974 | | |
-| Cells by class | | 10,329 flip-flops, 2,512 clock buffers and inverters, 199 clock gates, 394 hold delay cells, 978 `scan_en` buffers, 977 ties, 396 spares | same | same, 19 spares used, 53 nets rerouted | same, 19 spares used, 53 nets rerouted |
+| Utilization | 56% on the routed design | 55.817%, routed-area script | 55.817% | | |
+| Placed cells | about 31,000 (plan) | 54,973 (44,392 synthesized) | 54,973 | | |
+| Cells by class | | 10,329 flip-flops, 2,511 clock buffers and inverters, 199 clock gates, 394 hold delay cells, 978 `scan_en` buffers, 977 ties, 396 spares | same | same, 19 spares used, 53 nets rerouted | same, 19 spares used, 53 nets rerouted |
 | Throughput, 196,608 / (grid_cycles x lanes) | at least 0.99 | 0.99954 (65,566 cycles, 3 lanes) | same netlist | same | same |
 | DRC and LVS | no marker | 0 markers (density not checked), LVS pass | same | same | same |
 | Coverage, lines and branches | 90% | 99.80%, 99.49% | same RTL | 99.80%, 99.49% (patched RTL) | same |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | same RTL | 26 of 30, 20 of 20 | same |
-| ECO: clock tree, SRAMs | unchanged | | unchanged (2,512 buffers and inverters, 199 gates, 2,714 clock nets, 13 SRAMs) | | |
+| ECO: clock tree, SRAMs | unchanged | | unchanged (2,511 buffers and inverters, 199 gates, 2,713 clock nets, 13 SRAMs) | | |
 | Metal fix: frozen layers | Via3 to TopMetal2 unchanged against the parent | | | 15 of 15; Metal1 to Metal3, Via1 and Via2 changed | 15 of 15; the same layers changed |
 | Equivalence | proved | | with the base | with the patched RTL's synthesis | with the patched RTL's synthesis |
 
@@ -334,10 +332,12 @@ Closed:
   proved equal to the patched RTL's synthesis.
 - Whole sign-off of all four databases in one `make signoff`: release 1.2
   gave SIGNOFF PASS for each (run Q5), and release 1.3 for each with all
-  52 steps and the lock check passing (run Q11, commit bad9385). On main
-  the sign-off passes the base and revision B (run Q12) and metal fix 1
-  on both (run Q13), while the project's clock report misses its flip-flop
-  spread on all four (see Open).
+  52 steps and the lock check passing (run Q11, commit bad9385), and main
+  the same (run Q14, commit 4bcfba1).
+- A clock leaf mend as a stage on the routed base (`flow/clock_mend.tcl`,
+  `make clock-mend`): a tree buffer that drives only clock gates, above
+  flip-flops beyond the 0.35 ns spread of review item P3, is taken out and
+  its gates hang on the net above (runs M1 and Q14).
 - Power recovery: a breakdown of the sign-off's power by unit and cell
   class (`make power-breakdown`), inferred clock gates merged into the plain
   synthesis (`scripts/merge_clock_gates.py`, with bad cases in CI), an
@@ -363,18 +363,17 @@ Closed:
   (swap, stitcher, floorplan check and scan shift, in CI), and review items
   L1 to L4 in `doc/design_review.rst`.
 - The power goal: 48.356 mW on the base against 65.6 mW (run Q11), and
-  48.339 mW on main (run Q12).
+  48.334 mW on main (run Q14).
 - Metal fix 1's cones found by function on every synthesis, with a dry run
   and two broken netlists in CI, and its taps grown out of a driver's via
   stack where the driver's wiring leaves Metal3 at once (15 tap cases).
 
 Open:
 
-- The project's clock report on the final base and revision B of main
-  misses review item P3's flip-flop spread: 0.403 ns against 0.35 ns (run
-  Q12, `signoff/pending`), so `make signoff` fails that step and main is not
-  signed off. The two late gated leaves are named above. An ECO on the
-  routed base and a new sign-off of all four databases are needed.
+- The core_clk flip-flop spread keeps 0.023 ns of review item P3's
+  0.35 ns at the slow corner (run Q14). The latest flops are now those of
+  `u_bank.g_half[2].sample`, under a gate with three tree stages below it,
+  which the mend does not touch.
 - The bench's weaknesses for the reset mends: the four kept overrun counts
   are all 1, so a read that returned another channel's count would pass;
   the window comparison is not taken through the 16-bit wrap (it would need
@@ -398,8 +397,8 @@ Open:
   them (`runs/mutants.rst`); the patched RTL of metal fix 1 leaves the same
   four. With the phase banks the draw numbered them 2, 8, 11 and 28 (run
   Q11), and with the reset mends 2, 8, 11 and 27, the same four mutations
-  (`make bench` on aef1cb3 and run Q12).
-- The placed size is 54,974 cells on main (run Q12; 54,361 in Q11), 396 of them
+  (`make bench` on aef1cb3, runs Q12 and Q14).
+- The placed size is 54,973 cells on main (run Q14; 54,361 in Q11), 396 of them
   spares, against the plan's "about 31,000"; the tap select adds 1,368
   AND-OR terms and 890 select buffers and inverters. No LANES value reaches
   the plan without cutting function.
@@ -452,7 +451,7 @@ The revision B and metal fix checks need the routed base, so they run in
 
 | Target | What it does |
 |---|---|
-| `make signoff` | on a clean work tree, rebuilds the base, revision B and metal fix 1 on each, runs the whole sign-off of the four, two at a time, and the project's scripts for each (clock report, clock offset, port paths, exception endpoints, scan shift, floorplan, routed area, reset state, the revision B measurement and equivalence, and for each fix its equivalence, changed layers and paths through the new nets, then the tap cases); about two and a half hours on an idle machine (run Q11) |
+| `make signoff` | on a clean work tree, rebuilds the base, revision B and metal fix 1 on each, runs the whole sign-off of the four, two at a time, and the project's scripts for each (clock report, clock offset, port paths, exception endpoints, scan shift, floorplan, routed area, reset state, the revision B measurement and equivalence, and for each fix its equivalence, changed layers and paths through the new nets, then the tap cases); 3 h 28 min in run Q14 |
 | `make release` | the sign-off's release bars on the four databases, two at a time |
 | `make eco` | revision B from the base's final database |
 | `make mf1` | metal fix 1 on the base and on revision B; `make mf1-src` and `make mf1-synth` give the patched sources and their synthesis |
@@ -466,7 +465,7 @@ The revision B and metal fix checks need the routed base, so they run in
 | `make power-breakdown` | the sign-off's workload power by unit, by cell class and, for the flip-flops, by register, from its `power/instances.tsv` and the final netlist |
 | `make path-excerpts` | the worst setup and hold path of each mode from a sign-off's timing reports |
 | `make merge-cases`, `make path-excerpts-cases`, `make power-breakdown-cases` | the good and bad cases of those scripts |
-| `make synth`, `place`, `cts`, `route`, `finish` | the base flow stage by stage |
+| `make synth`, `place`, `cts`, `route`, `clock-mend`, `finish` | the base flow stage by stage |
 
 Results go to `build/`. Each stage is rebuilt when the content of its
 inputs changes.
