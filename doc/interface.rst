@@ -585,21 +585,24 @@ Read and write together
    meet on one register, the read returns the value from before the write.
 
 Memory readback
-   ``TRACK_LO``, ``TRACK_HI`` of a tracker entry and ``RECORD`` reads go to the
-   core. A record write always wins the memory, so a read can wait up to
-   ``LANES`` cycles behind a pass's records. A tracker read waits for the
-   clear sweep, and for a tracker update in progress, up to 52 ``core_clk``
-   cycles (two divisions of 32 and 16 steps, three memory cycles and the
-   cycle that starts them). A memory read that waits for nothing is answered
-   on the third rising edge of ``axi_clk`` after the one that accepts it. A read that races a record write to the same address returns
-   either the old or the new word, never a mixture. A ``TRACK_LO`` read that
-   races a tracker update returns the entry wholly before or wholly after the
-   update, and the matching ``TRACK_HI`` read returns the high half of that
-   same state. While the core domain is in reset, every memory read, the ones
-   already waiting included, completes with SLVERR and ``axil_rdata`` 0.
-   After an axi reset alone, answers to reads issued before it are discarded.
-   A write to an address at or above 0x1000, and a read from 0x1800 to
-   0x1FFF, completes with SLVERR and changes nothing (such a read returns 0).
+   ``TRACK_LO`` and ``RECORD`` reads go to the core. A ``TRACK_HI`` read is
+   answered from the latch in the cycle after it is accepted, with SLVERR and
+   0 while the core domain is in reset. A record write always wins the memory,
+   so a read can wait up to ``LANES`` cycles behind a pass's records. A
+   ``TRACK_LO`` read waits for the clear sweep, and for a tracker update in
+   progress, up to 52 ``core_clk`` cycles (two divisions of 32 and 16 steps,
+   three memory cycles and the cycle that starts them). A memory read that
+   waits for nothing is answered on the third rising edge of ``axi_clk`` after
+   the one that accepts it. A read that races a record write to the same
+   address returns either the old or the new word, never a mixture. A
+   ``TRACK_LO`` read that races a tracker update returns the entry wholly
+   before or wholly after the update, and the matching ``TRACK_HI`` read
+   returns the high half of that same state. While the core domain is in
+   reset, every memory read, the ones already waiting included, completes with
+   SLVERR and ``axil_rdata`` 0. After an axi reset alone, answers to reads
+   issued before it are discarded. A write to an address at or above 0x1000,
+   and a read from 0x1800 to 0x1FFF, completes with SLVERR and changes nothing
+   (such a read returns 0).
 
 Identifying a grid
    A readback belongs to grid ``n`` of channel c when ``DONEc`` reads ``n``
