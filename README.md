@@ -22,45 +22,22 @@ others; `scripts/gates_picture.tcl` counts them.
 
 ## Main: resets of one domain alone (signed off, run Q14)
 
-Main mends three faults at a reset of one domain alone, each where one
-domain cleared state that another still read (`runs/reset_mends.rst`):
+Main holds the RTL of release 1.3 with three mends at a reset of one domain
+alone (`runs/reset_mends.rst`) and four databases built from it: the base
+`hematite_acq`, revision B `hematite_acq_eco`, and metal fix 1 on each,
+`hematite_acq_mf1` and `hematite_acq_eco_mf1`. Run Q14 (`make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of 4bcfba1) rebuilt all four and
+gave SIGNOFF PASS for each, with the lock check and all 52 steps of the run
+passing; `runs/signoff.csv` holds its record. The commits after 4bcfba1
+change a comment of the clock leaf mend stage (whose database stays byte
+for byte Q14's), the documents and the run records.
 
-- An `OVERRUN` read in the first cycles after an axi reset alone returned 0,
-  because the register block's overrun synchronizer was reset. It now has no
-  reset.
-- After a long core reset the newer of a channel's two full halves could be
-  searched first, because the order was kept in a flag that the core reset
-  cleared. The sequencer now compares the halves' window numbers.
-- An smp reset right after a hand-over cleared the window header that the
-  core could still take, and a grid with B = 0 was then counted with a
-  window number that no half held. The headers now have no reset, and a
-  grid counts only while it is live.
-
-The testbench has a run for each (`+test=axi_reset_overrun`,
-`+test=core_reset_long`, `+test=smp_reset_handover`), and each fails on the
-RTL before the mend. The interface now also gives the acceptance cycles of
-the AXI4-Lite port, the answer time of memory reads, the latency of `CTRL`
-and bounds for the restart handshakes.
-
-The layout was built anew. The timing-driven placement now also makes room
-for wires (run G2), since the new netlist left two gcell edges over capacity
-(run G1), and the metal fix route no longer releases a net that has wiring
-above Metal3 (run Q13), since in run Q12 one such net lost a Via3. A clock
-leaf mend on the routed base (`flow/clock_mend.tcl`, run M1) takes out a
-tree buffer that fed only two clock gates, one stage deeper than the gates
-beside them: on Q12's layout their flops arrived 0.07 ns after all others
-and the project's clock report read a core_clk flip-flop spread of 0.403 ns
-against the 0.35 ns of review item P3. After the mend it reads 0.327 ns.
-
-Run Q14 (`make signoff SIGNOFF_FLAGS=--record` on a clean clone of
-4bcfba1) rebuilt the four databases and gave SIGNOFF PASS for
-`hematite_acq`, `hematite_acq_eco`, `hematite_acq_mf1` and
-`hematite_acq_eco_mf1`, with the lock check passing and all 52 steps of
-the run passing, the project's scripts among them. `runs/signoff.csv` holds
-its record. The commits after 4bcfba1 change a comment of the mend stage
-(whose database stays byte for byte Q14's), the README and the run
-records. No release was cut from main: release 1.3 (commit 7265ea8)
-stays the delivered release, and it still has the three faults.
+What software sees differently from release 1.3: an `OVERRUN` read right
+after an axi reset returns the kept count, after a long core reset the
+older window of a channel is searched first, and an smp reset right after
+a hand-over never counts a grid with a window number that no half held.
+No release was cut from main: release 1.3 (commit 7265ea8) stays the
+delivered release.
 
 ## Targets and results, main (run Q14)
 
