@@ -419,9 +419,9 @@ placed DEF, the floorplan check with its bad cases, the tracker saturation
 simulation on the patched and on the base tracker, the tap cases of the
 metal fix route, and the good and bad cases of the power breakdown, the
 clock-gate merge and the worst-path excerpts, and ends with a
-`N passed, N failed` line of 17 steps. It passed 17 of 17 in 1,021 s on a
-clean clone of 0d15948 with an empty HOME on an idle machine (and in 825 s
-on 1c13018); the commits after 0d15948 change only the README.
+`N passed, N failed` line of 17 steps. It passed 17 of 17 in 1,039 s on a
+clean clone of d191657 with an empty HOME on an idle machine (and in 825 s
+on 1c13018); the commit after d191657 changes only this line.
 The revision B and metal fix checks need the routed base, so they run in
 `make signoff`.
 
